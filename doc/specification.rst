@@ -1,0 +1,144 @@
+Polarization tracker specification
+==================================
+
+The tracker adapts the butterfly equalizer taps of the 16 digital subcarriers of an 800G coherent DSP and removes their common polarization rotation. It is built as one hardened partition, `tracker_part`, placed four times (`u_part0` in the south to `u_part3` in the north) in the top level, `tracker_top`. Each partition serves four subcarriers, time-shared. The top averages the Stokes statistics of all 16 subcarriers, tracks the common rotation as a Jones matrix and broadcasts it back to every partition. The process is ASAP7 and the core clock runs at 1.125 GHz.
+
+Ports, registers and the outcome of every conflict are given in the interface document. This document gives the arithmetic, the schedule and the physical plan.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - `clk_core`
+     - 888.9 ps
+     - Partitions, collector, tracker, broadcast, shadow, history capture
+   * - `hclk`
+     - 2.5 ns
+     - AHB-Lite slave and registers, asynchronous to `clk_core`
+
+The modes are `func` and `shift`. In `shift`, `scan_en` is 1 and both clocks run at 10 ns.
+
+`core_rst_n` and `hresetn` enter one synchronizer each (asynchronous assertion, release on the second edge). Every other register resets synchronously or has no reset, because the ASAP7 scan flop has no asynchronous reset. Each domain's reset state is synchronized into the other domain by a second synchronizer of the same kind. What a reset of each domain alone does is listed in the interface document.
+
+Fixed-point formats
+-------------------
+
+The following notation is used. `sat_n(v)` clamps v to the n-bit signed range. `rnd_k(v)` is `(v + 2^(k-1)) >>> k` for k above 0 and v for k = 0, where `>>>` is an arithmetic shift, so halves round up. Products are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Window sample
+     - 8-bit complex integer
+   * - Equalizer output
+     - 10-bit complex integer
+   * - Error
+     - 10-bit complex integer, saturated
+   * - Gradient accumulator
+     - 23-bit complex integer
+   * - Master tap
+     - 20-bit complex, Q2.18 (1.0 is 2^18)
+   * - Output tap
+     - 12-bit complex, Q2.10
+   * - Jones entry
+     - 16-bit complex, Q1.14 (1.0 is 16384)
+   * - Stokes product sum
+     - 32-bit integer
+
+Error unit
+----------
+
+For each polarization p (output o, the x or y equalizer output of the observation):
+
+1. `pw = o.re^2 + o.im^2` (20 bits, unsigned).
+2. R2 is `cfg_r2_cma` in CMA mode. In radius-directed mode it is the one of `cfg_r2_rd0` to `cfg_r2_rd2` with the least `|pw - R2|`, the lower index on a tie.
+3. `d = pw - R2` (21 bits, signed).
+4. `e.re = sat_10(rnd_14(o.re * d))`, `e.im = sat_10(rnd_14(o.im * d))`.
+
+With this sign the updater's subtraction is a descent step. A subcarrier is in CMA mode for its first `cfg_acq_len` observations after reset (observation index k from 0, CMA while k < `cfg_acq_len`), and in radius-directed mode afterwards. The acquisition counter of each subcarrier saturates and is cleared only by reset.
+
+The error power of an observation is `|e_x|^2 + |e_y|^2`.
+
+The radii must match the level of the equalizer outputs, because the center-tap pull holds the taps near 1.0. The reset values suit outputs whose 16QAM levels are +-64 and +-192 (a window level of 16 with an equalizer gain of 4). For 16QAM, `cfg_r2_cma` should be 1.32 times `cfg_r2_rd1`. At this level the largest CMA error is about 230, inside the 10-bit range.
+
+Gradient lanes
+--------------
+
+The 36 taps of one subcarrier are indexed j = 9f + k (filter f: 0 xx, 1 xy, 2 yx, 3 yy; position k from 0 to 8). The gradient term of tap j for one observation is `g = err * conj(s)` with `err` the x error for f = 0 or 1 and the y error for f = 2 or 3, and `s` the x window sample k for f = 0 or 2 and the y window sample k for f = 1 or 3:
+
+- `g.re = err.re * s.re + err.im * s.im`
+- `g.im = err.im * s.re - err.re * s.im`
+
+Each term is at most 2^17 in magnitude, so 16 of them fit the 23-bit accumulator exactly.
+
+With L = `LANES`, an observation takes W = 36/L cycles. In cycle c of an observation (c from 0 to W-1), lane l handles tap j = Lc + l. The L taps of cycle c form lane word c. Lane l keeps its accumulators in its own 1R1W 64x64 register file at address {subcarrier, c}, with the real part in bits [22:0] and the imaginary part in bits [45:23].
+
+The accumulator loop takes three cycles: read, add, write. The add of the 23-bit complex sum is in the middle cycle and begins at the register file's output. The same address is used again no sooner than W cycles later (W is at least 4), so the loop needs no bypass. An assertion in the lane checks that no read meets a pending write to its address.
+
+Block close
+-----------
+
+Each subcarrier has a block counter that runs from 0 to N-1, where N is taken from `cfg_block_len` whenever the counter is 0. The observation at count c closes lane word c for c below W: the sum including that observation's terms goes to the tap updater, and zero is written back in its place. The observation at count N-1 also ends the subcarrier's Stokes block. The legal block lengths, max(6, W) to 16, make every lane word close exactly once per block and at most one close per observation.
+
+Tap updater
+-----------
+
+A close carries the L gradient sums of one lane word and its subcarrier. The updater holds two closes, so two closes in consecutive cycles lose nothing. For each master word that the lane word covers (one word at L = 4 and 6, two at L = 9), it reads the word, updates every tap in it and writes it back, and sends the new taps on the tap bus as one beat. The master memory is a single-port 64x256 at address {subcarrier, word}, with tap slot i in bits [40i+19:40i] (real) and [40i+39:40i+20] (imaginary).
+
+For each tap j with master value m and gradient sum G:
+
+1. `m1 = sat_20(m - rnd_mu(G))`, with mu = `cfg_mu_shift`, per component.
+2. For a center tap (k = 4) and `cfg_reg_shift` = r above 0: `m2 = sat_20(m1 + rnd_r(T - m1))`, with T the Jones entry of the tap's filter shifted left by 4 bits (Q1.14 to Q2.18). Otherwise `m2 = m1`.
+3. The tap sent is `sat_12(rnd_8(m2))`.
+
+The Jones entry used is the one held in the partition's Jones register when the update is computed.
+
+Stokes accumulator
+------------------
+
+For each observation, with x and y the two equalizer outputs:
+
+- `S1 = |x|^2 - |y|^2`
+- `S2 = 2 (x.re y.re + x.im y.im)`
+- `S3 = 2 (x.im y.re - x.re y.im)`
+
+The plain means of S1 to S3 are zero for any unitary rotation of two independent, equal-power tributaries, so the accumulator sums the second-order products instead: `p12 = rnd_16(S1 S2)`, `p13 = rnd_16(S1 S3)` and `p23 = rnd_16(S2 S3)`, and the error power. Each sum is 32 bits and starts at 0 with each block. At the end of a subcarrier's block the partition sends one report and clears the sums. For 16QAM, p12 and p13 change to first order with a common rotation about S3 and S2. A rotation about S1 is a relative phase, which is not observable here and is left to carrier recovery.
+
+Top: Stokes collector
+---------------------
+
+Each partition's report is registered in an input register opposite its east edge, so four reports in one cycle are all taken. The collector keeps the latest report of each of the 16 subcarriers. A later report of a subcarrier replaces the earlier one until the round closes. A round closes in the cycle in which every subcarrier enabled in SC_ENABLE has reported at least once since the last close. No round closes while SC_ENABLE is 0. In the next cycle the round's four partial sums of p12, p13 and the error power are registered from the stored reports of the enabled subcarriers, and the reported flags are cleared, except for reports that are stored in that same cycle.
+
+Top: rotation tracker
+---------------------
+
+The tracker holds J = [[a, -b*], [b, a*]] with a and b in Q1.14, reset to a = 1, b = 0. For each closed round with track_en set:
+
+1. `m12 = (sum12 * q(n)) >>> 16` and `m13 = (sum13 * q(n)) >>> 16`, where the sums run over the n enabled subcarriers (36 bits) and `q(n) = round(65536 / n)` (17 bits).
+2. `delta.re = sat_16(rnd_s(m12))` and `delta.im = sat_16(-rnd_s(m13))`, with s = track_shift.
+3. `a1 = a - rnd_14(conj(delta) b)` and `b1 = b + rnd_14(delta a)`, each complex product rounded per component (19 bits signed per component).
+4. `nrm = rnd_14(|a1|^2 + |b1|^2)` (23 bits unsigned) and `k = (3 * 16384 - nrm) >>> 1` (23 bits signed), one Newton step of renormalization.
+5. `a = sat_16(rnd_14(a1 k))` and `b = sat_16(rnd_14(b1 k))`.
+
+The broadcast entries are xx = a, xy = -b*, yx = b and yy = a*, with each negation saturated to 16 bits. With this sign convention the loop removes a common rotation about S2 or S3. The reference model shows it removing a 10-degree rotation about each.
+
+The rotation loop, from a partition's Stokes output register to the new Jones matrix in all four partitions' input registers, closes in 13 cycles: 1 to the collector, 2 for the round sum and average, 7 for the update and renormalization, 1 for the Jones register, 1 to the per-partition output register and 1 into the partition. The limit is 14. An assertion in the top checks it.
+
+Top: configuration and history
+------------------------------
+
+The hclk side sends the configuration registers to the clk_core shadow as one bundle by a request toggle, a two-flop synchronizer and an acknowledge toggle back. The core side compares the synchronized request with its acknowledge, loads the whole bundle when they differ, and sets the acknowledge equal. A bundle is sent after a register write, and once after either domain leaves reset, when the two toggles agree. The shadow drives each partition's `cfg_*` inputs from its own register.
+
+History capture writes the two single-port 256x64 rings, capture first and a readback at most one cycle later. A readback is served by the same toggle scheme in both directions and fetches the whole 64-bit entry.
+
+Clock gating
+------------
+
+Each partition has one root clock gate beside its clock pin. Its enable comes from a register on the ungated trunk, set one cycle ahead from `obs_valid`, the pipeline occupancy, a pending close or update, a Stokes report, `jones_valid` and the registered reset, and reset to 1. Leaf gates under it cover the window registers, each lane, the updater and the Stokes accumulator. Registers that first capture a valid-only input (`jones_valid`, the collector's inputs, the history inputs) are on the ungated trunk or behind a leaf gate enabled directly by that valid. Every gate is an ICGx1_ASAP7_75t_R behind a wrapper with its test enable on `scan_en`. The top gates the tracker, the collector and the history capture the same way.
