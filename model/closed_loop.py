@@ -262,10 +262,14 @@ def rotation_case(axis, degrees=10.0, blocks=60, track_en=1, tracker_sign=1, con
     return loop
 
 
+# CMA radius in the ratio of an older reset value, 0.61 of the right one
+MISMATCHED_CMA = 0x0D333 * 0x10000 // 0x1A666
+
+
 def reset_values_case(blocks=160, r2_cma=tm.Config.r2_cma):
-    """Run one subcarrier with the register reset values at the level they imply (23)."""
+    """Run one subcarrier with the register reset values at the level they imply (16)."""
     config = replace(tm.Config(), reg_shift=0, mu_shift=6, sc_enable=0x1, r2_cma=r2_cma)
-    channel = Channel(subcarriers=1, level=23, noise=0.5, seed=3)
+    channel = Channel(subcarriers=1, level=16, noise=0.5, seed=3)
     loop = ClosedLoop(channel, config)
     loop.run(blocks)
     return loop
@@ -319,7 +323,7 @@ def main():
               f"snr of blocks 150-159 {snr:.1f} dB")
 
     # run the register reset values
-    for r2_cma in (tm.Config.r2_cma, 0x1A666):
+    for r2_cma in (tm.Config.r2_cma, MISMATCHED_CMA):
         loop = reset_values_case(r2_cma=r2_cma)
         gain = abs(loop.center_matrix(0)[0, 0])
         snr = mean_of(loop.history, "snr", 150, 160)

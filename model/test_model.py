@@ -109,7 +109,7 @@ def cma_error_headroom():
     check(max(map(abs, errors)) < 511, "recommended level saturates the CMA error")
 
     # show that the check sees saturation at the reset-value level
-    check(max(map(abs, ideal_cma_errors(23, 0x1A666))) >= 511, "reset-value level does not saturate")
+    check(max(map(abs, ideal_cma_errors(23, 0x1A666))) >= 511, "level 23 does not saturate")
 
 
 # Gradient terms
@@ -478,19 +478,21 @@ def reset_values_converge():
     loop = cl.reset_values_case()
     gain = abs(loop.center_matrix(0)[0, 0])
     snr = cl.mean_of(loop.history, "snr", 150, 160)
-    print(f"    reset-value radii at level 23: center gain {gain:.3f}, "
+    print(f"    reset-value radii at level 16: center gain {gain:.3f}, "
           f"snr of blocks 150-159 {snr:.1f} dB")
-    check(snr > 30, "radius-directed mode locks at the wrong gain after CMA with R2_CMA 0x10000")
+    check(snr > 30, "radius-directed mode locks at the wrong gain after CMA with the reset values")
 
 
 @test
-def matched_cma_radius_converges():
-    loop = cl.reset_values_case(r2_cma=0x1A666)
+def mismatched_cma_radius_fails():
+    loop = cl.reset_values_case(r2_cma=cl.MISMATCHED_CMA)
     gain = abs(loop.center_matrix(0)[0, 0])
     snr = cl.mean_of(loop.history, "snr", 150, 160)
-    print(f"    R2_CMA 0x1A666 with the other reset values: center gain {gain:.3f}, "
+    print(f"    R2_CMA {cl.MISMATCHED_CMA:#x} with the other reset values: center gain {gain:.3f}, "
           f"snr of blocks 150-159 {snr:.1f} dB")
-    check(snr > 30, "radius-directed mode does not converge")
+
+    # show that the convergence check rejects a radius out of ratio
+    check(snr < 30, "a CMA radius out of ratio with the 16QAM radii still converged")
 
 
 def main():

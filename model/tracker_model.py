@@ -79,9 +79,9 @@ class Config:
     acq_len: int = 1024
     mu_shift: int = 8
     reg_shift: int = 4
-    r2_cma: int = 0x10000
-    r2_rd: tuple = (0x04000, 0x14000, 0x24000)
-    track_shift: int = 16
+    r2_cma: int = 0x0D333
+    r2_rd: tuple = (0x02000, 0x0A000, 0x12000)
+    track_shift: int = 10
     track_en: int = 0
     sc_enable: int = 0xFFFF
 
