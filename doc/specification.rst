@@ -114,7 +114,7 @@ The plain means of S1 to S3 are zero for any unitary rotation of two independent
 Top: Stokes collector
 ---------------------
 
-Each partition's report is registered in an input register opposite its east edge, so four reports in one cycle are all taken. The collector keeps the latest report of each of the 16 subcarriers. A later report of a subcarrier replaces the earlier one until the round closes. A round closes in the cycle in which every subcarrier enabled in SC_ENABLE has reported at least once since the last close. No round closes while SC_ENABLE is 0. In the next cycle the round's four partial sums of p12, p13 and the error power are registered from the stored reports of the enabled subcarriers, and the reported flags are cleared, except for reports that are stored in that same cycle.
+Each partition's report is registered in an input register opposite its east edge, so four reports in one cycle are all taken. The collector keeps the latest report of each of the 16 subcarriers. A later report of a subcarrier replaces the earlier one until the round closes. A round closes in the cycle in which every subcarrier enabled in SC_ENABLE has reported at least once since the last close. No round closes while SC_ENABLE is 0. In the next cycle the round's four partial sums of p12 and p13 and a copy of the error powers are registered from the stored reports of the enabled subcarriers, and the reported flags are cleared, except for reports that are stored in that same cycle.
 
 Top: rotation tracker
 ---------------------
@@ -129,7 +129,43 @@ The tracker holds J = [[a, -b*], [b, a*]] with a and b in Q1.14, reset to a = 1,
 
 The broadcast entries are xx = a, xy = -b*, yx = b and yy = a*, with each negation saturated to 16 bits. With this sign convention the loop removes a common rotation about S2 or S3. The reference model shows it removing a 10-degree rotation about each.
 
-The rotation loop, from a partition's Stokes output register to the new Jones matrix in all four partitions' input registers, closes in 13 cycles: 1 to the collector, 2 for the round sum and average, 7 for the update and renormalization, 1 for the Jones register, 1 to the per-partition output register and 1 into the partition. The limit is 14. An assertion in the top checks it.
+The rotation loop, from a partition's Stokes output register to the new Jones matrix in all four partitions' input registers, closes in 14 cycles, which is the limit. The architecture plan budgeted 13, with 7 cycles for the update and renormalization. Exact arithmetic at 888.9 ps needs 8, so the spare cycle is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded
+   * - 1
+     - Collector input register. The round closes in this cycle, and its store view includes the report.
+   * - 2
+     - Four partial sums of four subcarriers each, enabled count, store write
+   * - 3
+     - 36-bit totals and q(n)
+   * - 4
+     - Partial products of sum times q(n)
+   * - 5
+     - Products joined with the rounding term. The mean's shift by 16 and rnd_s fold into one shift by s + 16.
+   * - 6
+     - delta, saturated
+   * - 7
+     - Partial products of delta times a and b
+   * - 8
+     - a1 and b1
+   * - 9
+     - Squares of a1 and b1
+   * - 10
+     - k
+   * - 11
+     - Partial products of a1 and b1 times k
+   * - 12
+     - New a and b in the tracker's Jones register
+   * - 13
+     - Per-partition Jones output register (`jones_valid` at the partition ports)
+   * - 14
+     - Partition's Jones input register
+
+An assertion in the top checks that no loop takes more than 14 cycles. track_en is sampled when the round closes. After a clk_core reset the output registers hold the identity and no broadcast is sent until the first update.
 
 Top: configuration and history
 ------------------------------

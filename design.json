@@ -1,0 +1,97 @@
+{
+  "top": "tracker_top",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/accumulator_regfile.v",
+    "rtl/tap_memory.v",
+    "rtl/error_unit.v",
+    "rtl/gradient_lane.v",
+    "rtl/tap_updater.v",
+    "rtl/stokes_accumulator.v",
+    "rtl/tracker_part.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/sram_hist.v",
+    "rtl/top_reset.v",
+    "rtl/top_ahb.v",
+    "rtl/top_shadow.v",
+    "rtl/top_collector.v",
+    "rtl/top_rotation.v",
+    "rtl/top_broadcast.v",
+    "rtl/top_history.v",
+    "rtl/tracker_top.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_top",
+    "files": [
+      "tb/tb_tracker_pkg.sv",
+      "tb/tb_top.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=min_block",
+      "+test=converge",
+      "+test=rotation",
+      "+test=idle_gaps",
+      "+test=registers",
+      "+test=history",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tracker_model.py",
+  "macros": [
+    "tracker_part",
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tracker_top.mk",
+    "sdc": [
+      "constraints/tracker_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_obs_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

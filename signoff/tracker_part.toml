@@ -1,0 +1,42 @@
+# Polarization tracker partition
+include = "signoff/tracker_part.limits.toml"
+design = "designs/tracker_part.json"
+
+[files]
+synth = "build/tracker_part/synth/netlist.v"
+def = "build/tracker_part/final/final.def"
+gds = "build/tracker_part/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tracker_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tracker_part.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# West ports of the partition
+[[timing.port]]
+name = "obs_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+output_ns = [0.0, 0.42]
