@@ -200,7 +200,7 @@ Each accepted observation advances its subcarrier's block counter (0 to N-1). Th
 
 Tap beats of different subcarriers may interleave. For one subcarrier and word, beats come in the order of the closes that made them. The tap bus has no back-pressure.
 
-While `rst_n` is low, `obs_ready`, `tap_valid` and `stokes_valid` are low.
+`rst_n` is registered on entry, so `obs_ready`, `tap_valid` and `stokes_valid` are low from the second rising edge at which `rst_n` is low until initialization has ended. A tap beat or report in flight can still appear in the cycle before that edge, complete and valid.
 
 Top ports (`tracker_top`)
 -------------------------
@@ -252,7 +252,7 @@ Top ports (`tracker_top`)
      - out
      - 1, 144, 2, 4
      - clk_core
-     - Tap bus of partition p. The global subcarrier of a beat is 4p + `tap<p>_sc`.
+     - Tap bus of partition p. The global subcarrier of a beat is 4p + `tap<p>_sc`. `tap<p>_valid` is also low while the clk_core reset synchronizer holds reset.
    * - `ahb_hsel`
      - in
      - 1
