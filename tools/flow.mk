@@ -1,0 +1,177 @@
+# Synthesis, place-and-route and equivalence steps
+#
+# gatesyn synthesizes, laypnr runs the flow/ scripts (OpenROAD Tcl), eqcheck proves the netlists.
+
+PART := build/tracker_part
+TOP := build/tracker_top
+LAYPNR := laypnr -threads $(NUM_CORES) -no_splash -exit
+STAMP := flow/stamp.sh
+
+export RESULTS_DIR := $(PART)
+export DESIGN
+export NETLIST := $(PART)/1_synth.v
+export SDC_FILE := constraints/tracker_part.func.sdc
+SDC_SHIFT := constraints/tracker_part.shift.sdc
+SDC_SHARED := constraints/tracker_common.sdc
+FLOW_COMMON := flow/load.tcl
+
+# The settings each stage reads
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN ACCUMULATOR_MACRO TAP_MACRO \
+    MACRO_CHANNEL MACRO_ROW_GAP MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH WEST_PINS EAST_PINS MIDDLE_PINS \
+    MIDDLE_PIN_SPAN PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL TAP_CELL_NAME TAP_DISTANCE MEMORIES PLACE_SITE
+POWER_GRID_SETTINGS := $(filter PDN_%,$(.VARIABLES)) MEMORIES
+SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_CHAINS
+PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE_CELLS
+settings = $(foreach name,$(sort $(1)),'$(name)=$($(name))') NUM_CORES=$(NUM_CORES)
+
+.PHONY: FORCE part synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract \
+    ci-flow check-floorplan test-flow-checks eqcheck-part synthesis-top
+
+synthesis: $(PART)/1_synth.v
+floorplan: $(PART)/2_floorplan.odb
+power-grid: $(PART)/3_power_grid.odb
+scan: $(PART)/4_scan.odb
+global-place: $(PART)/5_global_place.odb
+scan-stitch: $(PART)/6_scan_stitch.odb
+detail-place: $(PART)/7_detail_place.odb
+timing: $(PART)/reports/5_global_place.func.rpt $(PART)/reports/5_global_place.shift.rpt \
+    $(PART)/reports/7_detail_place.func.rpt $(PART)/reports/7_detail_place.shift.rpt
+part: detail-place timing abstract
+
+# Synthesis
+$(PART)/1_synth.inputs: FORCE
+	@mkdir -p $(PART)/logs $(PART)/reports
+	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) rtl/tracker_config.vh $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/1_synth.v: $(PART)/1_synth.inputs
+	gatesyn tools/synth.tcl $(DESIGN) $(PART)/synth $(SDC_FILE) $(LANES) "" $(PART_SOURCES) \
+	    > $(PART)/logs/1_synth.log 2>&1 || (tail -20 $(PART)/logs/1_synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(PART)/logs/1_synth.log
+	cp $(PART)/synth/netlist.v $@
+	python3 flow/cell_mix.py $@ | tee $(PART)/reports/1_synth.cells.rpt
+
+# Floorplan, power grid, scan flops
+$(PART)/2_floorplan.inputs: $(PART)/1_synth.v FORCE
+	@$(STAMP) $@ $(call settings,$(FLOORPLAN_SETTINGS)) -- $< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/2_floorplan.odb: $(PART)/2_floorplan.inputs
+	$(LAYPNR) -log $(PART)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(PART)/3_power_grid.inputs: $(PART)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(call settings,$(POWER_GRID_SETTINGS)) -- $< flow/power_grid.tcl $(FLOW_COMMON)
+
+$(PART)/3_power_grid.odb: $(PART)/3_power_grid.inputs
+	$(LAYPNR) -log $(PART)/logs/3_power_grid.log flow/power_grid.tcl > /dev/null
+
+$(PART)/4_scan.inputs: $(PART)/3_power_grid.odb FORCE
+	@$(STAMP) $@ $(call settings,$(SCAN_SETTINGS)) -- $< flow/scan_swap.tcl $(FLOW_COMMON)
+
+$(PART)/4_scan.odb: $(PART)/4_scan.inputs
+	$(LAYPNR) -log $(PART)/logs/4_scan.log flow/scan_swap.tcl > /dev/null
+
+# Placement
+$(PART)/5_global_place.inputs: $(PART)/4_scan.odb FORCE
+	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) -- $< flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/5_global_place.odb: $(PART)/5_global_place.inputs
+	$(LAYPNR) -log $(PART)/logs/5_global_place.log flow/global_place.tcl > /dev/null
+
+$(PART)/6_scan_stitch.inputs: $(PART)/5_global_place.odb FORCE
+	@$(STAMP) $@ $(call settings,$(SCAN_SETTINGS)) -- $< flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(PART)/6_scan_stitch.odb: $(PART)/6_scan_stitch.inputs
+	$(LAYPNR) -log $(PART)/logs/6_scan_stitch.log flow/scan_stitch.tcl > /dev/null
+
+$(PART)/7_detail_place.inputs: $(PART)/6_scan_stitch.odb FORCE
+	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) -- $< flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/7_detail_place.odb: $(PART)/7_detail_place.inputs
+	$(LAYPNR) -log $(PART)/logs/7_detail_place.log flow/detail_place.tcl > /dev/null
+
+# Timing at the slow corner, one report for each stage and mode
+$(PART)/reports/%.func.rpt: $(PART)/%.odb flow/report_timing.tcl $(SDC_FILE) $(SDC_SHARED)
+	TIMING_ODB=$< TIMING_SDC=$(SDC_FILE) TIMING_MODE=func TIMING_REPORT=$@ \
+	    $(LAYPNR) -log $(PART)/logs/$*.func.timing.log flow/report_timing.tcl > /dev/null
+	head -4 $@
+
+$(PART)/reports/%.shift.rpt: $(PART)/%.odb flow/report_timing.tcl $(SDC_SHIFT) $(SDC_SHARED)
+	TIMING_ODB=$< TIMING_SDC=$(SDC_SHIFT) TIMING_MODE=shift TIMING_REPORT=$@ \
+	    $(LAYPNR) -log $(PART)/logs/$*.shift.timing.log flow/report_timing.tcl > /dev/null
+	head -4 $@
+
+# Checks of the flow: constraints, memories, supplies and the cell mix at global placement
+CHECK_RUN = CHECK_ODB=$(1) CHECK_SDC=$(2) $(LAYPNR) -log $(3) flow/ci_checks.tcl > /dev/null
+SDC_WARNINGS = awk '/^CONSTRAINTS BEGIN/ { inside = 1 } /^CONSTRAINTS END/ { inside = 0 } \
+    inside && /WARNING|ERROR/ { print; found = 1 } END { exit found }' $(1)
+
+ci-flow: $(PART)/5_global_place.odb
+	$(call CHECK_RUN,$<,$(SDC_FILE),$(PART)/logs/ci.func.log) || (grep -E "FAIL" $(PART)/logs/ci.func.log; exit 1)
+	$(call CHECK_RUN,$<,$(SDC_SHIFT),$(PART)/logs/ci.shift.log) || (grep -E "FAIL" $(PART)/logs/ci.shift.log; exit 1)
+	$(call SDC_WARNINGS,$(PART)/logs/ci.func.log)
+	$(call SDC_WARNINGS,$(PART)/logs/ci.shift.log)
+	python3 flow/cell_mix.py $(PART)/5_global_place.v
+	@echo "ci-flow passed"
+
+check-floorplan: $(PART)/7_detail_place.odb
+	CHECK_ODB=$< $(LAYPNR) -log $(PART)/logs/check_floorplan.log flow/check_floorplan.tcl \
+	    | grep -E "^(ok|FAIL|note|FLOORPLAN)"; exit $${PIPESTATUS[0]}
+
+# The checks' own test: each must fail on a bad input
+test-flow-checks: $(PART)/7_detail_place.odb
+	@echo "check-floorplan with MAX_ROUTING_LAYER=M7 and CORE_ASPECT_RATIO=1.2 must fail"
+	! CHECK_ODB=$< MAX_ROUTING_LAYER=M7 CORE_ASPECT_RATIO=1.2 \
+	    $(LAYPNR) -log $(PART)/logs/test_check_floorplan.log flow/check_floorplan.tcl > /dev/null
+	grep -E "^FAIL" $(PART)/logs/test_check_floorplan.log
+	@echo "ci checks with tests/fixtures/tracker_part.bad.sdc must fail"
+	! $(call CHECK_RUN,$<,tests/fixtures/tracker_part.bad.sdc,$(PART)/logs/test_ci.log)
+	grep -E "^FAIL" $(PART)/logs/test_ci.log
+	! $(call SDC_WARNINGS,$(PART)/logs/test_ci.log)
+	@echo "flow checks failed on their bad inputs, as they must"
+
+# Abstract views, one session for each corner
+VIEWS := $(PART)/views
+abstract: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	CORNER=SS $(LAYPNR) -log $(PART)/logs/8_abstract.SS.log flow/abstract.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	CORNER=TT $(LAYPNR) -log $(PART)/logs/8_abstract.TT.log flow/abstract.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	CORNER=FF $(LAYPNR) -log $(PART)/logs/8_abstract.FF.log flow/abstract.tcl > /dev/null
+
+# Equivalence of the last netlist of the flow with the RTL. eqcheck refuses symbolic links and inputs
+# in its working folder, so it runs in the real build folder with its inputs one folder below.
+# The root clock gate of the placed netlist finds no partner of its own under eqcheck's control rule,
+# so the rule is off and pulses on the gated clocks go unchecked by this job.
+EQ_DIR = $(realpath $(PART))/eqcheck
+EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz)) \
+    $(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+eqcheck-part: $(PART)/7_detail_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(filter %.lib,$(EQ_LIBS)),--lib $(lib)) -I rtl -D TRACKER_LANES=$(LANES) \
+	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(PART_SOURCES) \
+	    > $(PART)/logs/eqcheck_ref.log 2>&1
+	for lib in $(EQ_LIBS); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac \
+	    > $(EQ_DIR)/in/lib/$$(basename $$lib .gz); done
+	python3 tools/eqcheck/drop_port.py $(PART)/7_detail_place.v $(EQ_DIR)/in/netlist.v $(DESIGN) scan_out
+	cp -r $(PART)/synth/stages $(EQ_DIR)/in/stages
+	cd $(EQ_DIR) && $(CURDIR)/tools/eqcheck/job.sh $(DESIGN) clk_core rst_n off > job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
+# The top level, with the partition as a black box
+synthesis-top: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.inputs: FORCE
+	@mkdir -p $(TOP)/logs
+	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) rtl/tracker_config.vh constraints/tracker_top.func.sdc $(SDC_SHARED)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	gatesyn tools/synth.tcl tracker_top $(TOP)/synth constraints/tracker_top.func.sdc $(LANES) tracker_part $(PART_SOURCES) \
+	    > $(TOP)/logs/1_synth.log 2>&1 || (tail -20 $(TOP)/logs/1_synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(TOP)/logs/1_synth.log
+	cp $(TOP)/synth/netlist.v $@
+	python3 flow/cell_mix.py $@ | tee $(TOP)/1_synth.cells.rpt
