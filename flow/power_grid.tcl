@@ -1,0 +1,38 @@
+# Power grid: rails, straps and memory connections
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid: M1 rails, M2 followpins, M5 and M6 straps; the M6 straps are the block's supply pins
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+    -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+    -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Memory grid: M5 straps over each memory reach its M4 supply pins
+define_pdn_grid -name memories -macro -cells $::env(MEMORIES) -halo $::env(PDN_MACRO_HALO) \
+    -voltage_domains Core
+add_pdn_stripe -grid memories -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+    -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# Stop on a supply pin left unconnected
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(RESULTS_DIR)/3_power_grid.odb
