@@ -7,6 +7,7 @@ SHELL := /bin/bash
 -include tools/sim.mk
 include flow/tracker_part.mk
 include tools/flow.mk
+include flow/tracker_top.mk
 
 .PHONY: help
 help:

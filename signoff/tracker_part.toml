@@ -3,9 +3,9 @@ include = "signoff/tracker_part.limits.toml"
 design = "designs/tracker_part.json"
 
 [files]
-synth = "build/tracker_part/synth/netlist.v"
-def = "build/tracker_part/final/final.def"
-gds = "build/tracker_part/final/final.gds"
+synth = "build/tracker_part/1_synth.v"
+def = "build/tracker_part/7_detail_place.def"
+gds = "build/tracker_part/final.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +40,43 @@ output_ns = [0.0, 0.42]
 name = "tap_*"
 modes = ["func"]
 output_ns = [0.0, 0.42]
+
+# East ports: 55% of the period outside the partition
+[[timing.port]]
+name = "stokes_*"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "jones_*"
+modes = ["func"]
+input_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4889]
+
+# Scan ports: 30% of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Neighbours are adjacent blocks
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Flip-chip bump list of the top level."""
+
+import argparse
+import re
+import sys
+
+STRIPE = re.compile(
+    r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+    r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)"
+)
+
+
+def read_def(path, layer):
+    """Return the die box and the vertical stripes of each supply net on one layer, in microns."""
+    units = None
+    die = None
+    stripes = {}
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif words[0] == "SPECIALNETS":
+                in_special = True
+            elif in_special and words[0] == "END" and words[1:2] == ["SPECIALNETS"]:
+                break
+            elif in_special and words[0] == "-":
+                net = words[1]
+            elif in_special and net:
+                match = STRIPE.search(line)
+                if not match or match.group(1) != layer:
+                    continue
+                width, x1, y1, x2, y2 = match.group(2, 3, 4, 5, 6)
+                if x2 not in ("*", x1):
+                    continue
+                low, high = sorted([int(y1), int(y1) if y2 == "*" else int(y2)])
+                stripes.setdefault(net, []).append((int(x1), int(width), low, high))
+    if units is None or die is None:
+        sys.exit(f"bumps: {path} has no UNITS or DIEAREA line")
+    scale = 1.0 / units
+    die = [value * scale for value in die]
+    stripes = {
+        name: [(x * scale, width * scale, low * scale, high * scale) for x, width, low, high in found]
+        for name, found in stripes.items()
+    }
+    return die, stripes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="DEF of the top with its power grid")
+    parser.add_argument("out_prefix", help="prefix of the files written")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
+    parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
+    parser.add_argument("--layer", default="M9", help="layer of the straps under the bumps")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply of the power net")
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="power and ground net")
+    args = parser.parse_args()
+
+    die, stripes = read_def(args.def_file, args.layer)
+    x0, y0, x1, y1 = die
+    power, ground = args.nets
+    for name in (power, ground):
+        if not stripes.get(name):
+            sys.exit(f"bumps: no {args.layer} stripes of {name} in {args.def_file}")
+    print(f"bumps: die {x1 - x0:.3f} x {y1 - y0:.3f} um, "
+          f"{len(stripes[power])} {power} and {len(stripes[ground])} {ground} stripes on {args.layer}")
+
+    # Center a full grid of bumps on the die, each pad inside it, the rails alternating like a checkerboard
+    columns = int((x1 - x0 - args.pad) // args.pitch) + 1
+    rows = int((y1 - y0 - args.pad) // args.pitch) + 1
+    left = x0 + (x1 - x0 - (columns - 1) * args.pitch) / 2
+    bottom = y0 + (y1 - y0 - (rows - 1) * args.pitch) / 2
+    bumps = []
+    for row in range(rows):
+        for column in range(columns):
+            net = power if (row + column) % 2 == 0 else ground
+            bumps.append((net, left + column * args.pitch, bottom + row * args.pitch))
+    print(f"bumps: {columns} x {rows} at {args.pitch} um, first at ({left:.3f}, {bottom:.3f})")
+
+    # Feed each bump into the stripes of its rail that pass under its pad, at three heights
+    feeds = {power: [], ground: []}
+    for net, x, y in bumps:
+        under = [stripe for stripe in stripes[net]
+                 if abs(stripe[0] - x) <= args.pad / 2 and stripe[2] <= y <= stripe[3]]
+        if not under:
+            sys.exit(f"bumps: no {net} stripe under the bump at ({x:.3f}, {y:.3f})")
+        for stripe_x, width, _, _ in under:
+            for offset in (-args.pad / 3, 0.0, args.pad / 3):
+                feeds[net].append((stripe_x, y + offset, width))
+
+    with open(args.out_prefix + ".csv", "w") as handle:
+        handle.write("net,x_um,y_um,pad_um\n")
+        for net, x, y in bumps:
+            handle.write(f"{net},{x:.3f},{y:.3f},{args.pad:.3f}\n")
+    for net, volts in ((power, args.volts), (ground, 0.0)):
+        with open(f"{args.out_prefix}.{net}.vsrc", "w") as handle:
+            for x, y, width in feeds[net]:
+                handle.write(f"{x:.3f},{y:.3f},{width:.3f},{volts}\n")
+    with open(args.out_prefix + ".toml", "w") as handle:
+        handle.write(f"# Generated by flow/bumps.py from {args.def_file}: feed points of the bumps on {args.layer}\n")
+        for net in (power, ground):
+            points = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y, _ in feeds[net])
+            handle.write(f"sources.{net} = [{points}]\n")
+    for net in (power, ground):
+        count = sum(1 for bump in bumps if bump[0] == net)
+        print(f"bumps: {count} {net} bumps, {len(feeds[net])} feed points")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,15 @@
+# Top global placement
+
+source flow/top_load.tcl
+load_stage $results/4_power_grid.odb $::env(TOP_SDC_FUNC)
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_dont_use $::env(TOP_DONT_USE_CELLS)
+
+# Place, timing- and routability-driven, around the fixed partitions and memories
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# Mend slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+write_db $results/5_global_place.odb

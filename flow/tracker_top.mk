@@ -1,0 +1,96 @@
+# Top flow settings
+
+TOP_DESIGN := tracker_top
+TOP_MEMORY := fakeram_256x64
+TOP_PARTITION := tracker_part
+
+# Inputs: the top netlist and the partition's abstract views
+TOP_NETLIST ?= build/tracker_top/1_synth.v
+TOP_PART_LEF ?= build/tracker_part/views/tracker_part.lef
+TOP_PART_LIB ?= build/tracker_part/views/tracker_part_slow.lib
+TOP_SDC_FUNC := constraints/tracker_top.func.sdc
+TOP_SDC_SHIFT := constraints/tracker_top.shift.sdc
+
+# Floorplan (flow/README_top.rst derives the outline)
+TOP_SITE := asap7sc7p5t
+TOP_CORE_MARGIN := 2.16
+TOP_WEST_GAP := 5.4
+TOP_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+TOP_PARTITION_ORIENTS := R0 MX R0 MX
+TOP_CHANNEL := 10.0
+TOP_CHANNEL_MAX := 12.0
+TOP_SPINE_WIDTH := 35.0
+TOP_GUIDE_WIDTH := 10.0
+TOP_PARTITION_REGISTERS := u_collector.partial12 u_collector.partial13
+TOP_MACRO_CHANNEL := 5.0
+TOP_MACRO_HALO_X := 1.08
+TOP_MACRO_HALO_Y := 1.08
+TOP_ROW_MIN_WIDTH := 2.0
+TOP_TAP_CELL := TAPCELL_ASAP7_75t_R
+TOP_TAP_DISTANCE := 20
+
+# Pins
+TOP_PIN_LAYER_HORIZONTAL := M4
+TOP_PIN_LAYER_VERTICAL := M5
+TOP_WEST_PREFIXES := obs tap
+TOP_MIDDLE_PINS := clk_core hclk core_rst_n hresetn scan_en
+TOP_BUS_PINS := ahb_*
+TOP_MIDDLE_PIN_SPAN := 24
+
+# Power grid (flow/README_top.rst derives the straps)
+TOP_PDN_M5_WIDTH := 0.12
+TOP_PDN_M5_SPACING := 0.072
+TOP_PDN_M5_PITCH := 12.96
+TOP_PDN_M6_WIDTH := 0.288
+TOP_PDN_M6_SPACING := 0.096
+TOP_PDN_M6_PITCH := 8.64
+TOP_PDN_M7_WIDTH := 0.544
+TOP_PDN_M7_PITCH := 10.0
+TOP_PDN_M8_WIDTH := 1.6
+TOP_PDN_M8_PITCH := 10.0
+TOP_PDN_M9_WIDTH := 1.6
+TOP_PDN_M9_PITCH := 10.0
+TOP_PDN_OFFSET := 2.0
+TOP_PDN_M6_M7_CUT_PITCH := 0.078
+TOP_PDN_M8_M9_CUT_PITCH := 0.114
+TOP_PDN_MACRO_M5_PITCH := 2.16
+TOP_PDN_MACRO_M5_OFFSET := 0.5
+TOP_PDN_MACRO_HALO := 0.5 0.5 0.5 0.5
+TOP_M8_RESISTANCE := 8.4e-3
+TOP_M9_RESISTANCE := 8.9e-3
+TOP_IR_INPUT_ACTIVITY := 0.2
+
+# Bumps
+TOP_BUMP_PITCH := 50.0
+TOP_BUMP_PAD := 16.0
+
+# Placement
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7
+TOP_PLACE_DENSITY := 0.55
+TOP_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*
+
+include tools/flow_top.mk
+
+.PHONY: top-bumps top-picture top-channels test-top-channels
+
+# Bumps over the whole die, on the M9 straps of the power grid
+top-bumps: $(TOP)/bumps.csv
+
+$(TOP)/bumps.csv: $(TOP)/4_power_grid.def flow/bumps.py
+	python3 flow/bumps.py $< $(TOP)/bumps --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD)
+
+# Picture of the placed top
+top-picture: $(TOP)/6_detail_place.png
+
+$(TOP)/6_detail_place.png: $(TOP)/6_detail_place.def flow/top_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# Channels between the partitions, and the check's own test
+top-channels: $(TOP)/6_detail_place.def flow/check_channels.py
+	python3 flow/check_channels.py $< $(TOP_PART_LEF) --master $(TOP_PARTITION) --max $(TOP_CHANNEL_MAX)
+
+test-top-channels:
+	tests/channels/run.sh
