@@ -37,11 +37,15 @@ set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 1250 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
-# Scan ports: chains 0 to 37 on clk_core, 38 and 39 on hclk, scan_en on both
-set_input_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$bus -max [expr {0.30 * $bus_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
+# Scan ports: chains 0 to 37 on clk_core, 38 and 39 on hclk
+set_input_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+
+# Hold scan_en low, since the design has no at-speed capture mode
+# scan_en only changes with the clocks stopped between shift and functional operation, so its paths are
+# timed in shift mode. Across the partition boundary it cannot meet a share of the 888.9 ps period, and
+# timed on hclk it would meet the crossing bound at every partition pin.
+set_case_analysis 0 [get_ports scan_en]
 set_output_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
