@@ -56,17 +56,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ahb",
       "+test=min_block",
       "+test=converge",
-      "+test=rotation",
+      "+test=rotation +axis=2",
+      "+test=rotation +axis=3",
       "+test=idle_gaps",
       "+test=registers",
       "+test=history",
-      "+test=reset_core",
-      "+test=reset_ahb",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
