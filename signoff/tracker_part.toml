@@ -23,6 +23,11 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# History memory of the top, whose RTL runs around the partition in the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
