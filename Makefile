@@ -14,3 +14,28 @@ help:
 	@echo "make part: the partition from synthesis to placed database, timing reports and abstract views"
 	@echo "make synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract"
 	@echo "make ci-flow check-floorplan test-flow-checks eqcheck-part synthesis-top"
+
+# Reference model
+.PHONY: model
+model:
+	python3 model/test_model.py
+
+# Continuous integration
+CI_OUT := build/ci
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-signoff ci-early ci-top
+ci-signoff:
+	signoff lock
+	signoff run signoff/tracker_part.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/part
+	signoff run signoff/tracker_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/top
+
+ci-top: synthesis-top top-detail-place top-timing top-channels test-top-channels
+
+ci-early: part ci-top
+	signoff run signoff/tracker_part.toml --early $(PART)/7_detail_place.def --out $(CI_OUT)/part_early
+	signoff run signoff/tracker_top.toml --early $(TOP)/6_detail_place.def --out $(CI_OUT)/top_early
+
+ci: model ci-flow check-floorplan test-flow-checks eqcheck-part ci-early ci-signoff
+	bash tests/lanes/run.sh
+	@echo "ci: every step passed"

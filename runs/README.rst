@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the memories and the specification's uncertainty, with ideal clocks until a clock tree is built. Hold is at the same corner unless the row says FF. Overflow and DRC count are given once routing exists. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - WNS shift (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `trial_synthesis.rst`
+     - 756d2b3
+     - partition
+     - synthesis, LANES 4, 6, 9
+     - 3, 1, 0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,898 / 35,559 / 37,972 cells
+   * - `part_placement.rst`
+     - 1dcb232
+     - partition
+     - global placement
+     - -3.4
+     - -3.4
+     - +6445.7
+     - +8.6
+     - 
+     - 
+     - 34,698 cells, 4,860 um2 cells, 54.0%
+   * - `part_placement.rst`
+     - 1dcb232
+     - partition
+     - detailed placement, 8 chains
+     - +22.0
+     - 0
+     - +6438.7
+     - +7.9
+     - 
+     - 
+     - 5,537 um2 movable, 59.1%
+   * - `top_placement.rst`
+     - baa03f5
+     - top
+     - detailed placement
+     - -518.3
+     - -2014.6
+     - +6178.5
+     - +14.9
+     - 
+     - 
+     - 38,817 cells, 76.5% with partitions
+   * - `top_placement.rst`
+     - 42e7377
+     - top
+     - detailed placement, scan_en held in func
+     - +28.1
+     - 0
+     - +6108.2
+     - +14.9
+     - 
+     - 
+     - 6,119 um2 movable, 76.6% with partitions
