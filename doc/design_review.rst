@@ -16,69 +16,69 @@ The architecture plan was reviewed before design work by engineers who had no pa
      - The error e = y(R^2 - |y|^2) with a subtracting updater makes a tap of 1.2 grow and one of 0.8 shrink, so every subcarrier diverges.
      - high
      - e = y(|y|^2 - R^2) and the updater subtracts (specification, "Error unit").
-     - TBD
+     - Model tests r1_one_tap_converges, r1_butterfly_converges and their wrong-sign twins. Bench run test=converge.
    * - R2
      - The mean of S1 to S3 of two independent equal-power tributaries is zero for any rotation, so the averaged Stokes vector carries no rotation signal.
      - high
      - The partitions sum the second-order products S1 S2, S1 S3 and S2 S3. Rotation about S1 is unobservable and left to carrier recovery.
-     - TBD
+     - Model tests r2_first_order_means_are_blind, r2_rotation_about_s2, r2_rotation_about_s3. Bench runs test=rotation with axis=2 and axis=3.
    * - R3
      - At N = 6 with one subcarrier, word 5 of one observation and word 0 of the next close in consecutive cycles, and a one-entry updater loses a gradient every block.
      - medium
      - Two-entry gradient buffer, memory reads before writes, sized for the worst legal lane count and block length.
-     - TBD
+     - Bench run test=min_block (one subcarrier at the minimum block length, every tap beat checked). The updater's close-buffer assertion.
    * - R4
      - At L = 4 there are 9 lane words, so at N = 6 words 6 to 8 never close, and `tap_word[2:0]` cannot tag beat 8. Nine accumulator macros do not fit one row.
      - high
      - N from max(6, 36/L) to 16, writes outside the range rejected with ERROR, `tap_word[3:0]`, at most six macros a row.
-     - TBD
+     - tests/lanes (test=min_block at LANES 4 and 9). Bench run test=registers (BLOCK_LEN out of range). Floorplan script at LANES 9 (record trial_synthesis).
    * - R5
      - Synchronous reset behind a closed clock gate: the root enable is 0 or X at power-up, the gated registers never see an edge, and X reaches `tap_valid` and `obs_ready`.
      - high
      - Reset registered on the ungated trunk, root enable register reset to 1, registered reset ORed into every enable, `rst_n` low for at least 4 cycles.
-     - TBD
+     - Four-state check after reset, with every gate enable forced off before reset (checks, four-state).
    * - R6
      - A reset of one domain alone leaves the handshake toggles unequal, so the shadow and the registers disagree, or a readback ends OKAY with stale data.
      - high
      - Reset states synchronized across, toggles set equal after each reset, whole bundle re-sent, readback during a clk_core reset ends with ERROR, `obs_ready` low until the shadow is loaded.
-     - TBD
+     - Bench runs test=reset_core and test=reset_ahb, each after an even and an odd number of transfers.
    * - R7
      - A valid-only input captured by a gated register with a registered enable is lost after an idle gap, so a round never closes or an idle partition misses a Jones broadcast.
      - high
      - First capture registers on the ungated trunk or behind a gate enabled by the valid itself, root enable includes `jones_valid`, loop budget 13 cycles with one spare.
-     - TBD
+     - Bench run test=idle_gaps, with the rotation-loop assertion in the top on every round.
    * - R8
      - `core_rst_n` falls just after an edge, the partition's registered `rst_n` takes two edges, and two observations are accepted by logic in reset.
      - medium
      - The top ANDs each `obs<p>_ready` with the reset synchronizer's output, which asserts at once.
-     - TBD
+     - Bench run test=reset_core (an observation offered in the first cycle after core_rst_n falls).
    * - R9
      - West outputs timed from the top's clock pin leave about 40 ps for the top's insertion delay, which is about 190 ps at the ends of the column.
      - medium
      - Budgets count from the mean clock arrival at each level's registers, and the top drives each partition's clock pin early by that partition's insertion delay.
-     - TBD
+     - Port budgets at the mean arrival in every SDC, checked by the early sign-off. Flat timing across the hierarchy and the sign-off's port skew (open until the clock trees are built).
    * - S1
      - A history read waiting for its acknowledge when `core_rst_n` falls gets no acknowledge, so the AHB bus hangs, or ends OKAY with data that was never read.
      - high
      - The waiting read ends with ERROR as soon as the hclk side sees the clk_core reset, which it latches, and a late acknowledge is discarded.
-     - TBD
+     - Bench run test=reset_core (a HIST_LO read waiting when the reset falls ends with ERROR).
    * - S2
      - An AHB write in the first cycle after `hresetn` rises is accepted while the slave's registers are still held in reset, and is lost.
      - high
      - `ahb_hreadyout` is low while the hclk domain is in reset, so the transfer waits and then completes.
-     - TBD
+     - Bench run test=reset_ahb (a transfer in the first cycle after hresetn rises waits and completes).
    * - S3
      - A subcarrier that reports twice before its round closes is counted twice by a running sum, or the first report is kept by a store, with different results.
      - medium
      - The later report replaces the earlier one, and a report stored in the closing cycle belongs to the closing round.
-     - TBD
+     - Bench run test=history (subcarrier 0 reports twice before its round closes). Model test collector_rounds.
    * - S4
      - A 64-bit trace entry read as two 32-bit words can be half old and half new when capture overwrites it between the reads.
      - medium
      - Reading HIST_LO fetches the whole entry and holds the upper half for HIST_HI.
-     - TBD
+     - Bench run test=history (fetches around capture, halves never mixed).
    * - S5
      - At L = 9 two lane words share a master word, and a second close can read it before the first update is written, losing a gradient.
      - high
      - At L = 9 each lane word has two master words of its own (five and four taps), 32 of the 64 words.
-     - TBD
+     - tests/lanes at LANES 9 (test=min_block). Model test master_word_layout.
