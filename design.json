@@ -68,7 +68,8 @@
       "+test=idle_gaps",
       "+test=registers",
       "+test=history",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=tracking"
     ],
     "timescale": "1ns/1ps"
   },

@@ -240,6 +240,7 @@ module tb_top;
   longint report13 [16];
   longint report_err [16];
   bit     reported [16];
+  bit     reports_waiting = 1'b0;
   longint jones_a_re = 16384, jones_a_im = 0, jones_b_re = 0, jones_b_im = 0;
   int     rounds_closed = 0;
   int     jones_updates = 0;
@@ -249,6 +250,8 @@ module tb_top;
   bit     hist_known [2][256];
   int     hist_ptr [2];
   bit     hist_wrapped [2];
+  int     hist_written [2];
+  int     hist_swept [2];
 
   function automatic void jones_entry(int filter, output longint re, output longint im);
     case (filter)
@@ -289,6 +292,7 @@ module tb_top;
     hist_known[buffer][ptr] = 1'b1;
     hist_ptr[buffer] = (ptr + 1) % 256;
     if (hist_ptr[buffer] == 0) hist_wrapped[buffer] = 1'b1;
+    hist_written[buffer]++;
   endfunction
 
   function automatic void close_round();
@@ -329,11 +333,7 @@ module tb_top;
 
   function automatic void stokes_report(int p, int sc);
     int g;
-    logic [15:0] enable;
-    bit complete;
     g = 4 * p + sc;
-    enable = cfg[9][15:0];
-    complete = 1'b1;
     report12[g] = sum12[p][sc];
     report13[g] = sum13[p][sc];
     report_err[g] = sum_err[p][sc];
@@ -343,6 +343,17 @@ module tb_top;
     sum13[p][sc] = 0;
     sum23[p][sc] = 0;
     sum_err[p][sc] = 0;
+    reports_waiting = 1'b1;
+  endfunction
+
+  // Close the round after all reports of one cycle are stored, as the collector does
+  function automatic void round_check();
+    logic [15:0] enable;
+    bit complete;
+    if (!reports_waiting) return;
+    reports_waiting = 1'b0;
+    enable = cfg[9][15:0];
+    complete = 1'b1;
     for (int i = 0; i < 16; i++) if (enable[i] && !reported[i]) complete = 1'b0;
     if (complete && enable != 0) close_round();
   endfunction
@@ -485,6 +496,9 @@ module tb_top;
     hist_ptr[1] = 0;
     hist_wrapped[0] = 1'b0;
     hist_wrapped[1] = 1'b0;
+    hist_written = '{0, 0};
+    hist_swept = '{0, 0};
+    reports_waiting = 1'b0;
     for (int i = 0; i < 16; i++) cfg[i] = regs[i];
   endfunction
 
@@ -555,7 +569,7 @@ module tb_top;
   endfunction
 
   // Observation plans
-  localparam int K_RANDOM = 0, K_MILD = 1, K_QAM = 2, K_ROTATE = 3, K_REPEAT = 4;
+  localparam int K_RANDOM = 0, K_MILD = 1, K_QAM = 2, K_ROTATE = 3, K_REPEAT = 4, K_SMALL = 5;
 
   typedef struct {
     int sc;
@@ -604,6 +618,10 @@ module tb_top;
       K_MILD: begin
         for (int i = 0; i < 36; i++) data = put(data, 8 * i, 8, rand_range(-60, 60));
         for (int i = 0; i < 4; i++) data = put(data, 288 + 10 * i, 10, rand_range(-300, 300));
+      end
+      K_SMALL: begin
+        for (int i = 0; i < 36; i++) data = put(data, 8 * i, 8, rand_range(-128, 127));
+        for (int i = 0; i < 4; i++) data = put(data, 288 + 10 * i, 10, rand_range(-48, 48));
       end
       K_QAM: begin
         longint win_re [2][9];
@@ -734,6 +752,7 @@ module tb_top;
         offering[p] = 1'b0;
       end
     end
+    round_check();
   end
 
   function automatic bit traffic_done();
@@ -801,7 +820,24 @@ module tb_top;
   localparam int OKAY = 0, ERROR = 1, ABORTED = 2;
   bit ahb_data_phase = 1'b0;
   int ahb_address_waits = 0;
+  int ahb_data_waits = 0;
+  int fetch_waits_max = 0;
   bit ahb_quiet = 1'b0;
+
+  // Bound the wait of a history fetch while both domains run
+  // The request toggles after one hclk cycle. The core side answers within five clk_core
+  // cycles (two synchronizer flops, at most one cycle behind capture, the read and the
+  // acknowledge), and the first hclk synchronizer flop takes the acknowledge at the next
+  // hclk edge. The second flop and the state update add two hclk cycles.
+  function automatic int fetch_wait_limit();
+    return 3 + int'($ceil(5.0 * period_ns / 2.5));
+  endfunction
+
+  function automatic void fetch_wait_check();
+    if (ahb_data_waits > fetch_waits_max) fetch_waits_max = ahb_data_waits;
+    if (ahb_data_waits > fetch_wait_limit())
+      fail($sformatf("HIST_LO read waited %0d hclk cycles, more than %0d", ahb_data_waits, fetch_wait_limit()));
+  endfunction
 
   bit ahb_request = 1'b0;
   bit request_write;
@@ -859,10 +895,12 @@ module tb_top;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
     ahb_data_phase = 1'b1;
+    ahb_data_waits = 0;
     guard = 0;
     while (ahb_hreadyout !== 1'b1) begin
       if (ahb_hresp === 1'b1) saw_error_first = 1'b1;
       @(negedge hclk);
+      ahb_data_waits++;
       if (!hresetn) begin
         ahb_data_phase = 1'b0;
         response = ABORTED;
@@ -945,6 +983,10 @@ module tb_top;
     if (status[1]) fail("configuration transfer still pending after 200 polls");
     core_cycles(30);
     for (int i = 0; i < 16; i++) cfg[i] = regs[i];
+
+    // A new SC_ENABLE closes the round if its subcarriers have all reported
+    reports_waiting = 1'b1;
+    round_check();
   endtask
 
   task automatic configure(logic [7:0] addr, logic [31:0] data);
@@ -960,6 +1002,7 @@ module tb_top;
     reg_write(A_HIST_ADDR, {23'h0, buffer[0], entry[7:0]});
     ahb_transfer(1'b0, A_HIST_LO, 32'h0, 3'd2, low, resp);
     if (resp != OKAY) return;
+    fetch_wait_check();
     ahb_transfer(1'b0, A_HIST_HI, 32'h0, 3'd2, high, ignored);
     if (ignored != OKAY) fail("HIST_HI read did not end OKAY");
     value = {high, low};
@@ -985,6 +1028,26 @@ module tb_top;
     if (ptr !== {14'h0, hist_wrapped[1], hist_wrapped[0], hist_ptr[1][7:0], hist_ptr[0][7:0]})
       fail($sformatf("HIST_PTR reads %h, expected pointers %0d/%0d wraps %0d/%0d", ptr, hist_ptr[0],
                      hist_ptr[1], hist_wrapped[0], hist_wrapped[1]));
+  endtask
+
+  // Read back every entry written since the last sweep, then HIST_PTR
+  task automatic hist_sweep();
+    logic [63:0] entry;
+    int checked;
+    checked = 0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      int first;
+      first = hist_written[buffer] - 256;
+      if (first < hist_swept[buffer]) first = hist_swept[buffer];
+      for (int n = first; n < hist_written[buffer]; n++) begin
+        hist_check(buffer, n % 256, entry);
+        checked++;
+      end
+      hist_swept[buffer] = hist_written[buffer];
+    end
+    check_hist_ptr();
+    $display("[%0.3f ns] %0d history entries read back, pointers %0d/%0d", $realtime, checked, hist_ptr[0],
+             hist_ptr[1]);
   endtask
 
   // Reset control
@@ -1059,6 +1122,7 @@ module tb_top;
     if (left != 0) fail($sformatf("%0d expected tap beats never arrived", left));
     $display("%0d tap beats checked (%0d with center taps unchecked), %0d rounds, %0d Jones updates",
              beats_checked, beats_masked, rounds_closed, jones_updates);
+    $display("longest history fetch %0d hclk cycles (limit %0d)", fetch_waits_max, fetch_wait_limit());
     $display("%0d observations accepted: %0d %0d %0d %0d", accepted[0] + accepted[1] + accepted[2] + accepted[3],
              accepted[0], accepted[1], accepted[2], accepted[3]);
     if (error_count == 0) $display("BENCH PASS");
@@ -1076,9 +1140,6 @@ module tb_top;
     real worst;
     real clock_start;
     real clock_ns;
-    logic [63:0] unused;
-    logic [31:0] ptr;
-    int resp;
     int count;
     worst = 0.0;
     count = int'(3600.0 / (period_ns * real'(cycles_per_obs))) + 200;
@@ -1141,13 +1202,8 @@ module tb_top;
     $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
 
     // Every closed round writes eight error-power entries and one trace entry
-    hist_fetch(0, 0, unused, resp);
-    reg_read(A_HIST_PTR, ptr);
-    $display("HIST_PTR %h after %0d rounds in the model", ptr, rounds_closed);
-    if (ptr[15:8] == 0 && !ptr[17]) fail("no trace entry written during the workload");
-    if (ptr[7:0] != ((8 * int'(ptr[15:8])) % 256)) fail($sformatf("HIST_PTR %h: error-power pointer is not eight times the trace pointer", ptr));
-    if (int'(ptr[15:8]) > rounds_closed + 1 || int'(ptr[15:8]) + 1 < rounds_closed)
-      fail($sformatf("HIST_PTR %h against %0d rounds in the model", ptr, rounds_closed));
+    if (jones_updates == 0) fail("no Jones update during the workload");
+    hist_sweep();
   endtask
 
   // Minimum block length, one subcarrier stream per partition
@@ -1321,7 +1377,7 @@ module tb_top;
     end
     if (last_residual > 0.25 * start_residual)
       fail($sformatf("residual %0.5f is not below a quarter of %0.5f", last_residual, start_residual));
-    check_hist_ptr();
+    hist_sweep();
   endtask
 
   // Idle partitions and missing subcarriers
@@ -1363,6 +1419,22 @@ module tb_top;
       hist_check(1, (hist_ptr[1] + 255) % 256, entry);
     end
     check_hist_ptr();
+
+    // A held report must not count again in the next round
+    $display("[%0.3f ns] the last reported subcarrier of each partition held back in turn", $realtime);
+    plan_round(16'hFFFF, K_ROTATE, 0);
+    wait_traffic(80);
+    for (int p = 0; p < 4; p++) begin
+      int held;
+      held = 4 * p + 3;
+      plan_round(16'hFFFF & ~(16'h1 << held), K_ROTATE, 0);
+      wait_traffic(80);
+      check_hist_ptr();
+      plan_round(16'h1 << held, K_ROTATE, 0);
+      wait_traffic(80);
+      check_hist_ptr();
+    end
+    hist_sweep();
   endtask
 
   // Register map and transfer outcomes
@@ -1513,7 +1585,11 @@ module tb_top;
           int ignored;
           core_cycles(rand_range(0, 8 * cfg_block_len()));
           while (!settled) begin
-            ahb_transfer(1'b0, A_HIST_LO, 32'h0, 3'd2, low, resp);
+            // Every other time, fetch twice back to back and keep the second
+            for (int again = 0; again <= seen.size() % 2; again++) begin
+              ahb_transfer(1'b0, A_HIST_LO, 32'h0, 3'd2, low, resp);
+              if (resp == OKAY) fetch_wait_check();
+            end
             ahb_transfer(1'b0, A_HIST_HI, 32'h0, 3'd2, high, ignored);
             if (resp != OKAY || ignored != OKAY) fail("history fetch during capture did not end OKAY");
             seen.push_back({high, low});
@@ -1531,7 +1607,7 @@ module tb_top;
         fail("model: repeated subcarrier gave two error powers");
     end
     $display("fetches around capture: %0d before, %0d after", stale, fresh);
-    check_hist_ptr();
+    hist_sweep();
   endtask
 
   // Core reset alone, three times so that both toggle values are met
@@ -1540,6 +1616,7 @@ module tb_top;
     int resp;
     power_on();
     configure(A_BLOCK_LEN, min_block);
+    configure(A_ACQ_LEN, 32'd4);
     configure(A_CTRL, 32'h2);
     for (int pulse = 0; pulse < 3; pulse++) begin
       bit waiting;
@@ -1656,6 +1733,7 @@ module tb_top;
       // The re-sent bundle must be in use
       plan_round(16'hFFFF, K_MILD, 1);
       wait_traffic(100);
+      hist_sweep();
     end
   endtask
 
@@ -1667,20 +1745,40 @@ module tb_top;
       logic [19:0] rd1;
       logic [19:0] rd2;
       int active;
+      bit track;
+      logic [15:0] enable;
+      int mu;
+      int pull;
       rd0 = 20'(rand_range(4000, 30000));
       rd1 = rd0 + 20'(rand_range(1, 80000));
       rd2 = rd1 + 20'(rand_range(1, 100000));
-      active = rand_range(1, 15);
+      active = (burst == 0) ? 15 : rand_range(1, 15);
+      track = burst[0];
+      // Step by the whole gradient once, so that master taps saturate both ways
+      mu = (burst == 0) ? 0 : rand_range(0, 9);
+      // Keep the pull off while tracking, since a Jones update can land between closes
+      pull = track ? 0 : rand_range(0, 6);
+
+      // Stop tracking and capture first, so that a round closed by the new SC_ENABLE changes nothing else
+      configure(A_CTRL, 32'h0);
       reg_write(A_BLOCK_LEN, rand_range(min_block, 16));
-      reg_write(A_TAP_STEP, {20'h0, 4'(rand_range(0, 6)), 4'h0, 4'(rand_range(0, 9))});
+      reg_write(A_TAP_STEP, {20'h0, 4'(pull), 4'h0, 4'(mu)});
       reg_write(A_ACQ_LEN, rand_range(0, 60));
       reg_write(A_R2_CMA, rand_range(20000, 120000));
       reg_write(A_R2_RD0, rd0);
       reg_write(A_R2_RD1, rd1);
       reg_write(A_R2_RD2, rd2);
-      reg_write(A_SC_ENABLE, rand_range(1, 16'hFFFF));
-      reg_write(A_CTRL, {30'h0, 1'(rand_range(0, 1)), 1'b0});
+      // While tracking, enable only subcarriers that get traffic, so that rounds close
+      enable = 16'(rand_range(1, 16'hFFFF));
+      if (track) begin
+        logic [15:0] served;
+        for (int p = 0; p < 4; p++) served[4 * p +: 4] = {4{active[p]}};
+        enable = ((enable & served) != 0) ? (enable & served) : served;
+      end
+      reg_write(A_SC_ENABLE, {16'h0, enable});
+      reg_write(A_TRACK_STEP, rand_range(8, 12));
       settle_config();
+      configure(A_CTRL, {30'h0, track | 1'(rand_range(0, 1)), track});
       $display("[%0.3f ns] burst %0d: block %0d, mu %0d, reg %0d, acquisition %0d", $realtime, burst,
                cfg_block_len(), cfg_mu(), cfg_reg(), cfg_acq_len());
       for (int p = 0; p < 4; p++) begin
@@ -1690,8 +1788,62 @@ module tb_top;
                    (rand_range(0, 20) == 0) ? rand_range(10, 60) : rand_range(0, 2));
       end
       wait_traffic(80);
+      hist_sweep();
     end
-    check_hist_ptr();
+  endtask
+
+  // Exact tracker steps, with every bit of the Stokes sums reaching delta
+  // Small outputs keep delta below saturation at a track shift of 0, and a
+  // single enabled subcarrier makes q(n) exactly 1.0.
+  task automatic test_tracking();
+    int rounds;
+    rounds = 0;
+    power_on();
+    configure(A_BLOCK_LEN, min_block);
+    configure(A_TRACK_STEP, 32'd0);
+    configure(A_CTRL, 32'h3);
+
+    $display("[%0.3f ns] one subcarrier per round, track shift 0", $realtime);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 16; g++) begin
+        configure(A_SC_ENABLE, 32'h1 << g);
+        plan_round(16'h1 << g, K_SMALL, 0);
+        wait_traffic(60);
+        rounds++;
+        if (jones_updates != rounds) fail($sformatf("model holds %0d Jones updates after %0d rounds", jones_updates, rounds));
+      end
+      hist_sweep();
+    end
+
+    $display("[%0.3f ns] 1 to 16 subcarriers per round, several track shifts", $realtime);
+    for (int count = 1; count <= 16; count++) begin
+      logic [15:0] mask;
+      int shifts [5] = '{0, 3, 10, 11, 16};
+      mask = '0;
+      while ($countones(mask) < count) mask[rand_range(0, 15)] = 1'b1;
+      configure(A_SC_ENABLE, {16'h0, mask});
+      configure(A_TRACK_STEP, shifts[count % 5]);
+      plan_round(mask, K_SMALL, (count % 2) ? 3 : 0);
+      wait_traffic(60);
+      rounds++;
+      if (jones_updates != rounds) fail($sformatf("model holds %0d Jones updates after %0d rounds", jones_updates, rounds));
+    end
+    hist_sweep();
+
+    $display("[%0.3f ns] full-scale outputs at track shift 0, so that delta and the Jones entries saturate", $realtime);
+    configure(A_TRACK_STEP, 32'd0);
+    for (int r = 0; r < 6; r++) begin
+      int g;
+      g = rand_range(0, 15);
+      configure(A_SC_ENABLE, 32'h1 << g);
+      plan_round(16'h1 << g, K_RANDOM, 0);
+      wait_traffic(60);
+      rounds++;
+    end
+    if (jones_updates != rounds) fail($sformatf("model holds %0d Jones updates after %0d rounds", jones_updates, rounds));
+    hist_sweep();
+    $display("Jones matrix after %0d rounds: a %0d,%0d b %0d,%0d", rounds, jones_a_re, jones_a_im, jones_b_re,
+             jones_b_im);
   endtask
 
   initial begin
@@ -1700,6 +1852,7 @@ module tb_top;
     case (test_name)
       "workload": watchdog_ns = 20000.0;
       "converge": watchdog_ns = 40000.0;
+      "tracking": watchdog_ns = 60000.0;
       default: watchdog_ns = 30000.0;
     endcase
     $display("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, period_ns);
@@ -1714,6 +1867,7 @@ module tb_top;
       "reset_core":  test_reset_core();
       "reset_ahb":   test_reset_ahb();
       "random":      test_random();
+      "tracking":    test_tracking();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
