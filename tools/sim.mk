@@ -14,7 +14,7 @@ LANES_RUN ?= test=min_block
 # Bench runs, with commas between the plusargs of one run
 BENCH_RUNS ?= test=workload test=reset_core test=reset_ahb test=min_block test=converge \
   test=rotation,axis=2 test=rotation,axis=3 test=idle_gaps test=registers test=history \
-  test=random,seed=1
+  test=random,seed=1 test=tracking
 
 comma := ,
 run_args = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(SIM_PERIOD_NS)
