@@ -101,7 +101,7 @@ module error_unit (
     end
   end
 
-  function signed [20:0] nearest;
+  function automatic signed [20:0] nearest;
     input signed [20:0] d0;
     input signed [20:0] d1;
     input signed [20:0] d2;
@@ -122,7 +122,7 @@ module error_unit (
     end
   endfunction
 
-  function [9:0] round_saturate;
+  function automatic [9:0] round_saturate;
     input signed [30:0] value;
     reg signed [31:0] rounded;
     reg signed [17:0] shifted;

@@ -158,7 +158,7 @@ module gradient_lane #(
     end
   end
 
-  function integer sample_base;
+  function automatic integer sample_base;
     input integer tap;
     integer filter;
     begin
@@ -167,7 +167,7 @@ module gradient_lane #(
     end
   endfunction
 
-  function uses_y_error;
+  function automatic uses_y_error;
     input integer tap;
     begin
       uses_y_error = (tap / 9) >= 2;

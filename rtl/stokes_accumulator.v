@@ -133,7 +133,7 @@ module stokes_accumulator (
     end
   end
 
-  function [19:0] square;
+  function automatic [19:0] square;
     input signed [9:0] value;
     begin
       square = value * value;
@@ -141,7 +141,7 @@ module stokes_accumulator (
   endfunction
 
   // The halved components move the factor of 2 or 4 into the shift
-  function [31:0] round_shift;
+  function automatic [31:0] round_shift;
     input signed [41:0] value;
     input integer shift;
     reg signed [42:0] rounded;

@@ -259,7 +259,7 @@ module tap_updater #(
     end
   end
 
-  function [24*SLOTS-1:0] beat_taps;
+  function automatic [24*SLOTS-1:0] beat_taps;
     input [40*SLOTS-1:0] word;
     integer i;
     begin
@@ -271,7 +271,7 @@ module tap_updater #(
     end
   endfunction
 
-  function [11:0] tap_round;
+  function automatic [11:0] tap_round;
     input signed [19:0] value;
     reg signed [20:0] rounded;
     reg signed [12:0] shifted;
@@ -288,7 +288,7 @@ module tap_updater #(
     end
   endfunction
 
-  function signed [23:0] round_shift;
+  function automatic signed [23:0] round_shift;
     input signed [22:0] value;
     input [3:0] shift;
     reg signed [23:0] extended;
@@ -301,7 +301,7 @@ module tap_updater #(
     end
   endfunction
 
-  function signed [21:0] round_pull;
+  function automatic signed [21:0] round_pull;
     input signed [20:0] value;
     input [3:0] shift;
     reg signed [21:0] extended;
@@ -314,7 +314,7 @@ module tap_updater #(
     end
   endfunction
 
-  function signed [19:0] saturate20;
+  function automatic signed [19:0] saturate20;
     input signed [24:0] value;
     begin
       if (value > 25'sd524287) begin
@@ -328,7 +328,7 @@ module tap_updater #(
   endfunction
 
   // Tap of a master word slot, or -1 where the slot is unused
-  function integer slot_tap;
+  function automatic integer slot_tap;
     input integer word;
     input integer slot;
     begin
@@ -347,7 +347,7 @@ module tap_updater #(
   endfunction
 
   // Lane of the close that feeds a slot
-  function integer slot_lane;
+  function automatic integer slot_lane;
     input integer half;
     input integer slot;
     begin
@@ -359,7 +359,7 @@ module tap_updater #(
     end
   endfunction
 
-  function integer center_slot;
+  function automatic integer center_slot;
     input [3:0] word;
     integer i;
     integer tap;
@@ -374,7 +374,7 @@ module tap_updater #(
     end
   endfunction
 
-  function [1:0] center_filter;
+  function automatic [1:0] center_filter;
     input [3:0] word;
     integer i;
     integer tap;
@@ -390,7 +390,7 @@ module tap_updater #(
   endfunction
 
   // Identity center taps for xx and yy, zero elsewhere
-  function [40*SLOTS-1:0] initial_word;
+  function automatic [40*SLOTS-1:0] initial_word;
     input [3:0] word;
     integer i;
     integer tap;

@@ -14,7 +14,7 @@ module top_broadcast (
 
   integer p;
 
-  function [15:0] negate16;
+  function automatic [15:0] negate16;
     input [15:0] value;
     begin
       if (value == 16'h8000) begin

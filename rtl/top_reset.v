@@ -29,7 +29,9 @@ module top_reset (
   );
 
   // Stretch the core reset to at least four cycles
-  always @(posedge clk_core) begin
+  // These flops clear with the synchronizer, so the units and partitions are held in reset from the
+  // moment the pin falls, including the first cycles after power-up, whatever the flops held before.
+  always @(posedge clk_core or negedge core_sync_n) begin
     if (!core_sync_n) begin
       stretch <= 3'b000;
       core_rst_q_n <= 1'b0;

@@ -145,7 +145,7 @@ module top_rotation (
   assign shifted12 = total12 >>> shift5;
   assign shifted13 = total13_negated >>> shift5;
 
-  function [15:0] saturate40;
+  function automatic [15:0] saturate40;
     input signed [39:0] value;
     begin
       if (value > 40'sd32767) begin
@@ -325,7 +325,7 @@ module top_rotation (
   reg  signed [44:0] scaled_sum [0:3];
   reg         [15:0] jones_next [0:3];
 
-  function [15:0] saturate31;
+  function automatic [15:0] saturate31;
     input signed [30:0] value;
     begin
       if (value > 31'sd32767) begin
