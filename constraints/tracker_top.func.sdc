@@ -37,17 +37,27 @@ set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 1250 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
-# Scan ports: chains 0 to 37 on clk_core, 38 and 39 on hclk
-set_input_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# Scan ports: chains 0 to 37 on clk_core, 38 and 39 on hclk, each with 30% of its clock's period
+set core_chains {}
+for {set chain 0} {$chain < 38} {incr chain} { lappend core_chains $chain }
+set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+set bus_scan_in [get_ports {scan_in[38] scan_in[39]}]
+set bus_scan_out [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$core -max [expr {0.30 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$bus -max [expr {0.30 * $bus_period}] $bus_scan_in
+set_input_delay {*}$bus -min 0 $bus_scan_in
+set_output_delay {*}$core -max [expr {0.30 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$bus -max [expr {0.30 * $bus_period}] $bus_scan_out
+set_output_delay {*}$bus -min 0 $bus_scan_out
 
 # Hold scan_en low, since the design has no at-speed capture mode
 # scan_en only changes with the clocks stopped between shift and functional operation, so its paths are
 # timed in shift mode. Across the partition boundary it cannot meet a share of the 888.9 ps period, and
 # timed on hclk it would meet the crossing bound at every partition pin.
 set_case_analysis 0 [get_ports scan_en]
-set_output_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # The pins are asynchronous (interface document, "Resets"). Bound the wire to each reset synchronizer's clear

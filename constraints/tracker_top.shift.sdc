@@ -25,10 +25,13 @@ set bus [at_mean_arrival hclk]
 
 # Every clocked port takes 30% of the period
 set budget [expr {0.30 * $period}]
-set core_inputs [get_ports {obs*_valid obs*_data[*] scan_in[*]}]
-set core_outputs [get_ports {obs*_ready tap* scan_out[*]}]
-set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+# Scan chains 38 and 39 run on hclk, the others on clk_core
+set core_chains {}
+for {set chain 0} {$chain < 38} {incr chain} { lappend core_chains $chain }
+set core_inputs [get_ports [concat {obs*_valid obs*_data[*]} [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set core_outputs [get_ports [concat {obs*_ready tap*} [lmap chain $core_chains { format {scan_out[%d]} $chain }]]]
+set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[38] scan_in[39]}]
+set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[38] scan_out[39]}]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs

@@ -1,7 +1,7 @@
 # Top detailed placement and timing repair
 
 source flow/top_load.tcl
-load_stage $results/5_global_place.odb $::env(TOP_SDC_FUNC)
+load_stage $results/5_1_scan_stitch.odb $::env(TOP_SDC_FUNC)
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_dont_use $::env(TOP_DONT_USE_CELLS)
 
@@ -9,6 +9,7 @@ set_dont_use $::env(TOP_DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+guide_west_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Top libraries and views, slow corner
+# Top libraries and views
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(TOP_RESULTS)
@@ -12,15 +12,23 @@ foreach vt {R L SL} {
 read_lef $platform/lef/$::env(TOP_MEMORY).lef
 read_lef $::env(TOP_PART_LEF)
 
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_211120.lib.gz
+# Read the cells, the memory and the partition at each corner, slow alone unless TOP_CORNERS names more
+set corner_names {slow SS typical TT fast FF}
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set process [dict get $corner_names $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        foreach family {SIMPLE AO OA} {
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
+        }
     }
+    read_liberty {*}$option $platform/lib/NLDM/$::env(TOP_MEMORY).lib
+    read_liberty {*}$option [string map [list _slow.lib _$corner.lib] $::env(TOP_PART_LIB)]
 }
-read_liberty $platform/lib/NLDM/$::env(TOP_MEMORY).lib
-read_liberty $::env(TOP_PART_LIB)
 
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -45,9 +53,86 @@ proc ports_matching {patterns} {
     return $found
 }
 
-# Read a saved stage with the constraints of one mode
-proc load_stage {odb sdc} {
+# Read a saved stage with the constraints of one mode. Behind the clock tree the SDC times the ports from
+# the registers' mean clock arrival, which it finds only with ::clock_tree_built set.
+proc load_stage {odb sdc {tree_built 0}} {
     read_db $odb
+    set ::clock_tree_built $tree_built
     read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[file exists tools/hooks/top_repair.tcl]} { source tools/hooks/top_repair.tcl }
+}
+
+# Name the clock port behind a clock pin, through buffers, inverters and, unless told not to, clock gates;
+# empty if none
+proc clock_port {iterm {through_gates 1}} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst]; break }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm CLK]
+        if {$input ne "NULL" && !$through_gates} break
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Print a stage's slack, area and overflow-free summary; with slow and fast loaded, setup binds at the
+# slow corner and hold at the fast one
+proc report_stage {stage} {
+    puts "STAGE $stage corners [join $::corners ,]"
+    puts -nonewline "STAGE $stage setup "
+    report_worst_slack -max -digits 1
+    puts -nonewline "STAGE $stage setup "
+    report_tns -max -digits 1
+    puts -nonewline "STAGE $stage hold "
+    report_worst_slack -min -digits 1
+    puts -nonewline "STAGE $stage hold "
+    report_tns -min -digits 1
+    puts -nonewline "STAGE $stage "
+    report_design_area
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} { incr cells }
+    }
+    puts "STAGE $stage instances $cells"
+}
+
+# Put the buffers that repair adds between a partition's west pins and their ports into the rows west of
+# that partition. The region keeps out every cell outside its group, so they would else be legalized into
+# the spine, and their wires would run round the partitions.
+proc guide_west_buffers {} {
+    set block [ord::get_db_block]
+    set guided 0
+    foreach partition [instances_of $::env(TOP_PARTITION)] {
+        regexp {([0-9]+)$} [$partition getName] -> index
+        set group [$block findGroup [$partition getName]_west]
+        set nets [lmap port [ports_matching [lmap prefix $::env(TOP_WEST_PREFIXES) { string cat $prefix $index _* }]] {
+            [$block findBTerm $port] getNet
+        }]
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+                if {[$inst getGroup] eq "NULL"} {
+                    $group addInst $inst
+                    incr guided
+                }
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal] || [$pin isOutputSignal]} { lappend nets [$pin getNet] }
+                }
+            }
+        }
+    }
+    puts "Guided $guided buffers into the rows west of the partitions"
 }

@@ -70,9 +70,37 @@ TOP_MAX_ROUTING_LAYER := M7
 TOP_PLACE_DENSITY := 0.55
 TOP_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*
 
+# Scan: chains of the top's own flops by clock, and the most loads on the scan enable port
+TOP_SCAN_CHAINS := clk_core:32-37 hclk:38-39
+TOP_SCAN_FIRST_STAGE := *.meta*
+TOP_SCAN_ENABLE_FANOUT := 24
+
+# Clock trees and repair, slow and fast corners
+TOP_TREE_CORNERS := slow fast
+TOP_CTS_WIRE_LAYER := M5
+TOP_CTS_BUFFER := BUFx12_ASAP7_75t_L
+TOP_CTS_MAX_SKEW := 30
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 10
+TOP_HOLD_CELLS := HB*_ASAP7_75t_R
+
+# Routing: clock nets keep to M4 and above, whose resistance the tree was built for
+TOP_MIN_CLOCK_LAYER := M4
+TOP_ROUTING_ADJUSTMENT := 0.25
+
+# ECO on the routed design
+TOP_ECO_ROUNDS := 3
+TOP_ECO_SETUP_MARGIN := 5
+
+# Finishing and views
+TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+TOP_PART_GDS ?= build/tracker_part/final.gds
+TOP_GDS_EMPTY_CELLS := fake.*
+TOP_VIEW_CORNERS := slow typical fast
+
 include tools/flow_top.mk
 
-.PHONY: top-bumps top-picture top-channels test-top-channels
+.PHONY: top-bumps top-picture top-route-picture top-channels test-top-channels
 
 # Bumps over the whole die, on the M9 straps of the power grid
 top-bumps: $(TOP)/bumps.csv
@@ -87,6 +115,14 @@ $(TOP)/6_detail_place.png: $(TOP)/6_detail_place.def flow/top_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# Picture of the routed top
+top-route-picture: $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/final_picture.log 2>&1
 
 # Channels between the partitions, and the check's own test
 top-channels: $(TOP)/6_detail_place.def flow/check_channels.py
