@@ -22,9 +22,15 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN ACCUMULATOR
 POWER_GRID_SETTINGS := $(filter PDN_%,$(.VARIABLES)) MEMORIES
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_CHAINS
 PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE_CELLS
+CLOCK_TREE_SETTINGS := ROUTE_CORNERS ROOT_CLOCK_GATE CLOCK_PORT ROOT_CLOCK_GATE_GAP CTS_WIRE_LAYER CTS_BUFFER \
+    CTS_MAX_SKEW HOLD_MARGIN MEMORIES $(PLACE_SETTINGS)
+ROUTE_SETTINGS := ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS HOLD_MARGIN \
+    ROUTING_LAYER_ADJUSTMENTS DETAIL_ROUTE_TIME_LIMIT
+FINISH_SETTINGS := ROUTE_CORNERS FILL_CELLS
 settings = $(foreach name,$(sort $(1)),'$(name)=$($(name))') NUM_CORES=$(NUM_CORES)
 
 .PHONY: FORCE part synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract \
+    clock-tree global-route detail-route eco finish views part-gds \
     ci-flow check-floorplan test-flow-checks eqcheck-part synthesis-top
 
 synthesis: $(PART)/1_synth.v
@@ -37,6 +43,12 @@ detail-place: $(PART)/7_detail_place.odb
 timing: $(PART)/reports/5_global_place.func.rpt $(PART)/reports/5_global_place.shift.rpt \
     $(PART)/reports/7_detail_place.func.rpt $(PART)/reports/7_detail_place.shift.rpt
 part: detail-place timing abstract
+clock-tree: $(PART)/8_clock_tree.odb
+global-route: $(PART)/9_global_route.odb
+detail-route: $(PART)/10_detail_route.odb
+eco: $(PART)/11_eco.odb
+finish: $(PART)/12_final.odb
+part-gds: gds views picture
 
 # Synthesis
 $(PART)/1_synth.inputs: FORCE
@@ -128,18 +140,83 @@ test-flow-checks: $(PART)/7_detail_place.odb
 	! $(call SDC_WARNINGS,$(PART)/logs/test_ci.log)
 	@echo "flow checks failed on their bad inputs, as they must"
 
-# Abstract views, one session for each corner
+# Early abstract views from the placed database, one session for each corner, so that the top can
+# start before the partition is routed
+EARLY_VIEWS := $(PART)/views_placed
+EARLY_ABSTRACT = ABSTRACT_STAGE=7_detail_place VIEWS_DIR=$(EARLY_VIEWS) CORNER=$(1) \
+    $(LAYPNR) -log $(PART)/logs/7_abstract.$(1).log flow/abstract.tcl > /dev/null
+abstract: $(EARLY_VIEWS)/$(DESIGN).lef $(EARLY_VIEWS)/$(DESIGN)_slow.lib $(EARLY_VIEWS)/$(DESIGN)_typical.lib \
+    $(EARLY_VIEWS)/$(DESIGN)_fast.lib
+
+$(EARLY_VIEWS)/$(DESIGN).lef $(EARLY_VIEWS)/$(DESIGN)_slow.lib &: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call EARLY_ABSTRACT,SS)
+
+$(EARLY_VIEWS)/$(DESIGN)_typical.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call EARLY_ABSTRACT,TT)
+
+$(EARLY_VIEWS)/$(DESIGN)_fast.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call EARLY_ABSTRACT,FF)
+
+# Clock tree, with timing and hold repair
+$(PART)/8_clock_tree.inputs: $(PART)/7_detail_place.odb FORCE
+	@$(STAMP) $@ $(call settings,$(CLOCK_TREE_SETTINGS)) -- $< flow/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/8_clock_tree.odb: $(PART)/8_clock_tree.inputs
+	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/8_clock_tree.log flow/clock_tree.tcl > /dev/null
+	python3 flow/cell_mix.py $(PART)/8_clock_tree.v | tee $(PART)/reports/8_clock_tree.cells.rpt
+	head -5 $(PART)/reports/8_clock_tree.rpt
+
+# Routing
+$(PART)/9_global_route.inputs: $(PART)/8_clock_tree.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) -- $< flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/9_global_route.odb: $(PART)/9_global_route.inputs
+	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/9_global_route.log flow/global_route.tcl > /dev/null
+	head -5 $(PART)/reports/9_global_route.rpt
+
+$(PART)/10_detail_route.inputs: $(PART)/9_global_route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) -- $< flow/detail_route.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/10_detail_route.odb: $(PART)/10_detail_route.inputs
+	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/10_detail_route.log flow/detail_route.tcl > /dev/null
+	head -5 $(PART)/reports/10_detail_route.rpt
+
+# The ECO on the routed database passes it through when nothing is left to fix
+$(PART)/11_eco.inputs: $(PART)/10_detail_route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) -- $< flow/eco.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/11_eco.odb: $(PART)/11_eco.inputs
+	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/11_eco.log flow/eco.tcl > /dev/null
+	grep -E "^ECO:" $(PART)/logs/11_eco.log
+
+# Fill, and the final database, DEF and netlist
+$(PART)/12_final.inputs: $(PART)/11_eco.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $< flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+$(PART)/12_final.odb $(PART)/final.def $(PART)/final.v &: $(PART)/12_final.inputs
+	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/12_final.log flow/finish.tcl > /dev/null
+	python3 flow/cell_mix.py $(PART)/final.v | tee $(PART)/reports/12_final.cells.rpt
+	head -5 $(PART)/reports/12_final.rpt
+
+# Hand-off views of the routed partition, one session for each corner: LEF, Liberty, SPEF, SDC, netlist
 VIEWS := $(PART)/views
-abstract: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) CORNER=$(1) \
+    $(LAYPNR) -log $(PART)/logs/13_views.$(1).log flow/abstract.tcl > /dev/null
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib \
+    $(VIEWS)/$(DESIGN).v
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
-	CORNER=SS $(LAYPNR) -log $(PART)/logs/8_abstract.SS.log flow/abstract.tcl > /dev/null
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call VIEW,SS)
 
-$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
-	CORNER=TT $(LAYPNR) -log $(PART)/logs/8_abstract.TT.log flow/abstract.tcl > /dev/null
+$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call VIEW,TT)
 
-$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/7_detail_place.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
-	CORNER=FF $(LAYPNR) -log $(PART)/logs/8_abstract.FF.log flow/abstract.tcl > /dev/null
+$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+	$(call VIEW,FF)
+
+$(VIEWS)/$(DESIGN).v: $(PART)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Equivalence of the last netlist of the flow with the RTL. eqcheck refuses symbolic links and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.
