@@ -1,15 +1,27 @@
-# Abstract views of the placed partition: LEF and one timing model for the corner in CORNER
+# Views of the partition for the top, one corner (CORNER) to a session
 
 source flow/load.tcl
 set ::timing_view 1
-load_stage $::env(RESULTS_DIR)/7_detail_place.odb $::env(SDC_FILE)
-estimate_parasitics -placement
+set routed [expr {$::env(ABSTRACT_STAGE) ne "7_detail_place"}]
+set ::clock_tree_built $routed
+load_stage $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb $::env(SDC_FILE)
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Name each view by its role, as the top reads them
 set role [dict get {SS slow TT typical FF fast} $corner]
-set views $::env(RESULTS_DIR)/views
+set views $::env(VIEWS_DIR)
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$role $views/$::env(DESIGN)_$role.lib
+if {$routed} {
+    write_spef $views/$::env(DESIGN)_$role.spef
+}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+    if {$routed} {
+        write_sdc $views/$::env(DESIGN).sdc
+    }
 }

@@ -45,7 +45,10 @@ set lowest [tcl::mathfunc::min {*}[lmap inst $accumulators { [$inst getBBox] yMi
 foreach inst $accumulators {
     check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] is [$inst getOrient]"
 }
-check [expr {$lowest == [$core yMin]}] "accumulators stand on the south edge of the core"
+# The macro placer may lift them by less than one M4 pitch, so that their pins lie on tracks
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+check [expr {$lowest >= [$core yMin] && $lowest - [$core yMin] < $m4_pitch}] \
+    [format "accumulators stand on the south edge of the core, %.3f um above it" [microns [expr {$lowest - [$core yMin]}]]]
 foreach inst [instances_of $::env(TAP_MACRO)] {
     set box [$inst getBBox]
     check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] is [$inst getOrient]"

@@ -26,6 +26,7 @@ set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -38,7 +39,8 @@ foreach inst [$block getInsts] {
         lappend failures "$name lies outside the core"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "$name is off the manufacturing grid" }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    # The macro placer may lift a memory by less than one M4 pitch off a row, so that its pins lie on tracks
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height >= $m4_pitch} {
         lappend failures "$name is off the site and row grid"
     }
 }

@@ -63,9 +63,10 @@ foreach inst [instances_of $::env(ACCUMULATOR_MACRO)] {
     }
     set x_snapped [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]
     set y_snapped [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height}]
-    $inst setOrient R0
-    $inst setLocation [dbu $x_snapped] [dbu $y_snapped]
+    # Let the macro placer nudge the memory so that its M4 pins lie on tracks, or the router finds no way in
+    place_macro -macro_name [$inst getName] -location [list $x_snapped $y_snapped] -orientation R0
     $inst setPlacementStatus FIRM
+    lassign [lmap value [$inst getLocation] { microns $value }] x_snapped y_snapped
     puts [format "Placed %s at (%.3f, %.3f) R0" [$inst getName] $x_snapped $y_snapped]
     set x [expr {$x_snapped + $width + $channel}]
     set accumulator_top [expr {$y_snapped + $height}]

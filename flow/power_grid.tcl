@@ -15,6 +15,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
     -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+# Add one M5 pair at the east edge of the core, where the clock root and the east ports' buffers stand.
+# The straps from the west end 9.9 um short of that edge, and rails fed from one end drop four times as much.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set east_offset [expr {$core_width - $::env(PDN_M5_EAST_INSET) - 2 * $::env(PDN_M5_WIDTH) - $::env(PDN_M5_SPACING)}]
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+    -pitch $::env(PDN_M5_PITCH) -offset $east_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
     -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}

@@ -35,6 +35,7 @@ export PDN_M5_WIDTH := 0.12
 export PDN_M5_SPACING := 0.072
 export PDN_M5_PITCH := 10.8
 export PDN_M5_OFFSET := 2.0
+export PDN_M5_EAST_INSET := 0.5
 export PDN_M6_WIDTH := 0.288
 export PDN_M6_SPACING := 0.096
 export PDN_M6_PITCH := 6.48
@@ -52,3 +53,52 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6
 export PLACE_DENSITY := 0.62
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*
+
+# Clock tree (from here on, each session loads the slow and the fast corner)
+ROUTE_CORNERS := SS FF
+export ROOT_CLOCK_GATE := u_root_gate.u_icg
+export CLOCK_PORT := clk_core
+export ROOT_CLOCK_GATE_GAP := 1.0
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+export HOLD_MARGIN := 6
+
+# Routing (flow/README.rst gives the reason for the M5 capacity)
+export ROUTING_LAYER_ADJUSTMENTS := M2-M4 0.25 M5 0.15 M6 0.25
+export DETAIL_ROUTE_TIME_LIMIT := 3600
+
+# Finishing
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_ALLOW_EMPTY := fake.*
+
+# GDS merge, picture and sign-off of the routed partition
+PART_DIR := build/$(DESIGN)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PICTURE_RESOLUTION := 0.05
+
+.PHONY: gds picture signoff-part
+
+gds: $(PART_DIR)/final.gds
+
+# The memories have no layout of their own and stay empty cells in the GDS
+$(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/gds_tech.py
+	python3 flow/gds_tech.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(PART_DIR)/gds.lyt $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(PART_DIR)/gds.lyt \
+	    -rd out_file=$(@:.gds=.partial.gds) -r $(FLOW_HOME)/util/def2stream.py > $(PART_DIR)/logs/13_gds.log 2>&1 \
+	    || (tail -20 $(PART_DIR)/logs/13_gds.log; rm -f $(@:.gds=.partial.gds); exit 1)
+	mv $(@:.gds=.partial.gds) $@
+	grep -E "ERROR|WARNING" $(PART_DIR)/logs/13_gds.log || true
+
+picture: $(PART_DIR)/final.png
+
+$(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(NUM_CORES) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
+
+signoff-part:
+	signoff run -j $(NUM_CORES) signoff/tracker_part.toml

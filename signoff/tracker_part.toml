@@ -1,10 +1,10 @@
 # Polarization tracker partition
-include = "signoff/tracker_part.limits.toml"
+include = ["signoff/tracker_part.limits.toml", "signoff/coverage.toml"]
 design = "designs/tracker_part.json"
 
 [files]
 synth = "build/tracker_part/1_synth.v"
-def = "build/tracker_part/7_detail_place.def"
+def = "build/tracker_part/final.def"
 gds = "build/tracker_part/final.gds"
 
 [[mode]]

@@ -1,0 +1,105 @@
+# Clock tree, timing and hold repair
+
+source flow/load.tcl
+load_stage $::env(RESULTS_DIR)/7_detail_place.odb $::env(SDC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Move the root clock gate beside the clock pin
+set gate [$block findInst $::env(ROOT_CLOCK_GATE)]
+set pin_box [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set gate_x [expr {[microns [$core xMax]] - [microns [[$gate getMaster] getWidth]] - $::env(ROOT_CLOCK_GATE_GAP)}]
+set gate_y [expr {[microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+place_inst -name [$gate getName] -location [list $gate_x $gate_y]
+detailed_placement
+# Fix it there, or the tree builder takes it to the middle of its registers
+$gate setPlacementStatus FIRM
+puts [format "Root clock gate %s at (%.3f, %.3f)" [$gate getName] {*}[lmap value [$gate getLocation] { microns $value }]]
+
+# Take the memories' clock pins off their nets for the tree, so that the tree builder does not clock
+# the memories on a branch of their own, early against the registers. Note the register nearest to
+# each pin, whose branch the memory will join.
+set memory_clocks {}
+foreach macro $::env(MEMORIES) {
+    foreach inst [instances_of $macro] {
+        foreach iterm [$inst getITerms] {
+            if {![string match *clk [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set nearest ""
+            set best 1e30
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$master isBlock] || ![string match SDF* [$master getName]]} continue
+                lassign [$other getAvgXY] found x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best} { set best $distance; set nearest $other }
+            }
+            if {$nearest eq ""} { error "no register beside [$inst getName]/[[$iterm getMTerm] getName]" }
+            lappend memory_clocks [list $iterm $nearest $pin_x $pin_y]
+            $iterm disconnect
+        }
+    }
+}
+puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
+
+# Build the tree on M5 with large buffers, gates not copied, skew bounded
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+
+# Give each memory a leaf buffer of its own beside its clock pins, a twin of the buffer that drives the
+# nearest register. A memory clock pin loads 25 fF, fifty register clock pins' worth, and hung straight on
+# a register leaf it slowed that leaf's edges past the clock slew limit.
+set memory_leaves {}
+foreach entry $memory_clocks {
+    lassign $entry iterm register pin_x pin_y
+    set memory [[$iterm getInst] getName]
+    if {![dict exists $memory_leaves $memory]} {
+        set leaf_net [$register getNet]
+        set driver [[$leaf_net getFirstOutput] getInst]
+        set index [dict size $memory_leaves]
+        set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+        set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+        set net [odb::dbNet_create $block memory_clock_$index]
+        $net setSigType CLOCK
+        # A twin of a tree buffer shares its input; under a clock gate the new buffer hangs on the leaf
+        if {[$driver findITerm A] ne "NULL"} {
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        } else {
+            [$buffer findITerm A] connect $leaf_net
+        }
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        dict set memory_leaves $memory $net
+        puts "$memory clocked by [$buffer getName] beside [$driver getName]"
+    }
+    $iterm connect [dict get $memory_leaves $memory]
+}
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_stage_summary 8_clock_tree.tree
+
+# Repair slew and load (scan_en gets its buffer tree here too), then setup, then hold
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_summary 8_clock_tree
+
+puts [format "Root clock gate %s at (%.3f, %.3f) after the tree" [$gate getName] {*}[lmap value [$gate getLocation] { microns $value }]]
+
+write_db $::env(RESULTS_DIR)/8_clock_tree.odb
+write_verilog $::env(RESULTS_DIR)/8_clock_tree.v

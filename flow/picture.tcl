@@ -1,0 +1,22 @@
+# Picture of the routed partition from its DEF
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MEMORIES) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Drop the supply straps and pins in this session only, so that cells and signal wires show
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    }
+}
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
