@@ -30,7 +30,7 @@ ci-signoff:
 	signoff run signoff/tracker_part.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/part
 	signoff run signoff/tracker_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/top
 
-ci-top: synthesis-top top-detail-place top-timing top-channels test-top-channels
+ci-top: part-gds synthesis-top top-detail-place top-timing top-channels test-top-channels
 
 ci-early: part ci-top
 	signoff run signoff/tracker_part.toml --early $(PART)/7_detail_place.def --out $(CI_OUT)/part_early
