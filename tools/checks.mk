@@ -1,0 +1,190 @@
+# Project checks beyond the sign-off command
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECKS_OUT ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+ASAP7 ?= $(FLOW_HOME)/platforms/asap7
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+# Sign-off outputs of both levels
+SIGNOFF_PART ?= build/signoff/tracker_part
+SIGNOFF_TOP ?= build/signoff/tracker_top
+PART_FINAL ?= $(SIGNOFF_PART)/layout/final.v
+TOP_FINAL ?= $(SIGNOFF_TOP)/layout/final.v
+PART_SPEF ?= $(SIGNOFF_PART)/parasitics/CORNER.spef
+TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+
+.PHONY: check-own check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing \
+    flat-estimates test-own-checks scan-fixture
+
+check-own:
+	@failed=""; \
+	for check in check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-own:$$failed"; exit 1; fi; \
+	echo "PASS check-own: every own check passed"
+
+# Four-state reset, in the team simulator
+FOURSTATE_OUT = $(CHECKS_OUT)/fourstate
+FOURSTATE_RTL ?= rtl
+FOURSTATE_CASES ?= part.plain part.gates_off top.plain top.gates_off
+FOURSTATE_MODELS := checks/fourstate/fourstate_pkg.sv checks/fourstate/ICGx1_ASAP7_75t_R.v
+FOURSTATE_PART_FILES = $(addprefix $(FOURSTATE_RTL)/,clock_gate.v accumulator_regfile.v tap_memory.v error_unit.v \
+    gradient_lane.v tap_updater.v stokes_accumulator.v tracker_part.v) tb/macros/fakeregfile_64x64.v tb/macros/fakeram7_64x256.v
+FOURSTATE_TOP_FILES = $(filter-out %/tracker_config.vh,$(wildcard $(FOURSTATE_RTL)/*.v)) $(wildcard tb/macros/*.v)
+
+check-fourstate:
+	@mkdir -p $(FOURSTATE_OUT)
+	@printf '%s\n' -I$(FOURSTATE_RTL) --timescale 1ns/1ps $(FOURSTATE_PART_FILES) $(FOURSTATE_MODELS) \
+	    checks/fourstate/tb_fourstate_part.sv > $(FOURSTATE_OUT)/part.files.f
+	@printf '%s\n' -I$(FOURSTATE_RTL) --timescale 1ns/1ps $(FOURSTATE_TOP_FILES) $(FOURSTATE_MODELS) \
+	    checks/fourstate/tb_fourstate_top.sv > $(FOURSTATE_OUT)/top.files.f
+	@for run in $(FOURSTATE_CASES); do \
+	  level=$${run%.*}; name=$${run#*.}; \
+	  echo "Running the four-state $$level testbench, case $$name"; \
+	  timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(FOURSTATE_OUT)/$$level.files.f --top tb_fourstate_$$level --seed 1 \
+	    --cache $(FOURSTATE_OUT)/cache +case=$$name > $(FOURSTATE_OUT)/$$run.log 2>&1; \
+	  echo $$? > $(FOURSTATE_OUT)/$$run.status; \
+	done
+	python3 checks/fourstate.py $(foreach run,$(FOURSTATE_CASES),$(FOURSTATE_OUT)/$(run).log)
+
+# Scan shift through every chain, cells from the ASAP7 Liberty
+SCAN_OUT = $(CHECKS_OUT)/scan
+SCAN_PART_NETLIST ?= $(PART_FINAL)
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)
+SCAN_LIBS = $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(foreach family,SIMPLE AO OA,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_211120.lib.gz))
+SCAN_VERILATOR = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_scan -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SCAN_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tb/macros/*.v)
+
+$(CHECKS_OUT)/cells/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(@D)/lib
+	for lib in $(SCAN_LIBS); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac > $(@D)/lib/$$(basename $$lib .gz); done
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $(@D)/lib/*.lib; write_verilog -noattr $@" \
+	    > $(@D)/yosys.log 2>&1 || (tail -5 $(@D)/yosys.log; exit 1)
+
+# Trace, build and shift one level: output folder, extra trace options, netlists
+define scan_level
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 checks/scan_chains.py trace --cells $(CHECKS_OUT)/cells/cells.v --out $(1) $(2)
+	@echo "Building the shift bench in $(1)"
+	timeout $(CHECK_TIMEOUT) $(SCAN_VERILATOR) $(CHECKS_OUT)/cells/cells.v $(1)/stubs.v $(SCAN_MODELS) $(3) $(1)/tb_scan.sv \
+	    --Mdir $(1)/obj -o tb_scan > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+	timeout $(CHECK_TIMEOUT) $(1)/obj/tb_scan > $(1)/run.log 2>&1 || (tail -5 $(1)/run.log; exit 1)
+endef
+
+check-scan: $(CHECKS_OUT)/cells/cells.v
+	$(call scan_level,$(SCAN_OUT)/tracker_part,--netlist $(SCAN_PART_NETLIST) --module tracker_part --chains 8,$(SCAN_PART_NETLIST))
+	python3 checks/scan_chains.py judge --log $(SCAN_OUT)/tracker_part/run.log --chains 8 --level tracker_part
+	$(call scan_level,$(SCAN_OUT)/tracker_top,--netlist $(SCAN_TOP_NETLIST) --module tracker_top --chains 40 \
+	    --part-netlist $(SCAN_PART_NETLIST),$(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST))
+	python3 checks/scan_chains.py judge --log $(SCAN_OUT)/tracker_top/run.log --chains 40 --level tracker_top
+
+# SLVT share
+check-vt:
+	python3 checks/vt_share.py --part $(PART_FINAL) --top $(TOP_FINAL)
+
+# Static drop at the peak workload, and the maps
+check-ir:
+	python3 checks/ir_drop.py --part $(SIGNOFF_PART) --top $(SIGNOFF_TOP) --maps $(CHECKS_OUT)/ir
+
+# Flat timing across the hierarchy
+FLAT_CLOCKS ?= propagated
+FLAT_MODES ?= func=constraints/tracker_top.func.sdc shift=constraints/tracker_top.shift.sdc
+FLAT_CORNERS ?= SS FF
+
+check-flat-timing:
+	PLATFORM_DIR=$(ASAP7) python3 checks/flat_timing.py --part-netlist $(PART_FINAL) --top-netlist $(TOP_FINAL) \
+	    --part-spef $(PART_SPEF) --top-spef $(TOP_SPEF) $(foreach mode,$(FLAT_MODES),--mode $(mode)) \
+	    --corners "$(FLAT_CORNERS)" --clocks $(FLAT_CLOCKS) --out $(CHECKS_OUT)/timing --threads $(CHECK_THREADS) \
+	    --timeout $(CHECK_TIMEOUT)
+
+# Placement estimates of both levels' parasitics, for flat timing before routing
+PART_PLACED_DEF ?= build/tracker_part/7_detail_place.def
+TOP_PLACED_DEF ?= build/tracker_top/6_detail_place.def
+ESTIMATE_OUT = $(CHECKS_OUT)/estimate
+
+flat-estimates:
+	@mkdir -p $(ESTIMATE_OUT)
+	PLATFORM_DIR=$(ASAP7) CHECK_THREADS=$(CHECK_THREADS) ESTIMATE_DEF=$(PART_PLACED_DEF) ESTIMATE_SPEF=$(ESTIMATE_OUT)/tracker_part.spef \
+	    ESTIMATE_LEFS="$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeram7_64x256.lef" \
+	    ESTIMATE_LIBS="$(ASAP7)/lib/NLDM/fakeregfile_64x64.lib $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" \
+	    openroad -no_init -no_splash -exit checks/timing/estimate_spef.tcl > $(ESTIMATE_OUT)/tracker_part.log 2>&1
+	PLATFORM_DIR=$(ASAP7) CHECK_THREADS=$(CHECK_THREADS) ESTIMATE_DEF=$(TOP_PLACED_DEF) ESTIMATE_SPEF=$(ESTIMATE_OUT)/tracker_top.spef \
+	    ESTIMATE_LEFS="$(ASAP7)/lef/fakeram_256x64.lef build/tracker_part/views/tracker_part.lef" \
+	    ESTIMATE_LIBS="$(ASAP7)/lib/NLDM/fakeram_256x64.lib build/tracker_part/views/tracker_part_slow.lib" \
+	    openroad -no_init -no_splash -exit checks/timing/estimate_spef.tcl > $(ESTIMATE_OUT)/tracker_top.log 2>&1
+	@echo "estimates in $(ESTIMATE_OUT); use PART_SPEF=$(ESTIMATE_OUT)/tracker_part.spef TOP_SPEF=$(ESTIMATE_OUT)/tracker_top.spef"
+
+# Idle against sustained power, from the workload run on the final netlists
+POWER_OUT = $(CHECKS_OUT)/power
+POWER_CORNER ?= TT
+POWER_PART_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib $(ASAP7)/lib/NLDM/fakeram7_64x256.lib
+POWER_TOP_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib build/tracker_part/views/tracker_part_typical.lib
+POWER_BENCH = tb/tb_tracker_pkg.sv tb/tb_top.sv checks/power/power_window.sv
+# The bench's test sequence is one large coroutine, which builds in minutes only without optimization
+POWER_VERILATOR = $(VERILATOR) --binary --timing --trace-saif -j $(CHECK_THREADS) --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# The top as its final netlist, or as RTL around the partition's netlist (POWER_TOP=rtl)
+POWER_TOP ?= netlist
+POWER_TOP_RTL = $(addprefix rtl/,clock_gate.v sync_2ff.v reset_sync.v sram_hist.v top_reset.v top_ahb.v top_shadow.v \
+    top_collector.v top_rotation.v top_broadcast.v top_history.v tracker_top.v)
+POWER_TOP_SOURCES = $(if $(filter rtl,$(POWER_TOP)),-Irtl $(POWER_TOP_RTL),$(TOP_FINAL))
+
+$(POWER_OUT)/obj/workload: $(CHECKS_OUT)/cells/cells.v $(PART_FINAL) $(filter-out -Irtl,$(POWER_TOP_SOURCES)) $(POWER_BENCH)
+	@mkdir -p $(POWER_OUT)
+	grep -ohE "^\s*(TAPCELL|FILLER|DECAP)\w*" $(PART_FINAL) $(filter %.v,$(POWER_TOP_SOURCES)) | sort -u \
+	    | awk '{ print "module " $$1 ";\nendmodule" }' > $(POWER_OUT)/stubs.v
+	@echo "Building the workload on the netlists in $(POWER_OUT), top as $(POWER_TOP)"
+	timeout $(CHECK_TIMEOUT) $(POWER_VERILATOR) $(addprefix -v ,$(CHECKS_OUT)/cells/cells.v $(POWER_OUT)/stubs.v $(SCAN_MODELS)) \
+	    $(PART_FINAL) $(POWER_TOP_SOURCES) $(POWER_BENCH) --Mdir $(POWER_OUT)/obj -o workload \
+	    > $(POWER_OUT)/build.log 2>&1 || (tail -20 $(POWER_OUT)/build.log; exit 1)
+
+POWER_ARGS = --part-netlist $(PART_FINAL) --top-netlist $(TOP_FINAL) \
+    --part-spef $(subst CORNER,$(POWER_CORNER),$(PART_SPEF)) --top-spef $(subst CORNER,$(POWER_CORNER),$(TOP_SPEF)) \
+    --part-sdc constraints/tracker_part.func.sdc --top-sdc constraints/tracker_top.func.sdc \
+    --part-libs "$(POWER_PART_LIBS)" --top-libs "$(POWER_TOP_LIBS)" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+check-idle-power: $(POWER_OUT)/obj/workload
+	PLATFORM_DIR=$(ASAP7) python3 checks/idle_power.py --sim $(POWER_OUT)/obj/workload --out $(POWER_OUT) $(POWER_ARGS) \
+	    $(if $(filter rtl,$(POWER_TOP)),--partitions-only)
+
+# Each check on its bad input: it must fail, with its own verdict line
+TEST_OUT = $(CHECKS_OUT)/test
+expect_fail = if $(1) > $(TEST_OUT)/$(2).log 2>&1; then echo "$(2): passed on its bad input"; exit 1; fi; \
+    grep -E "$(3)" $(TEST_OUT)/$(2).log || (echo "$(2): failed for another reason"; tail -5 $(TEST_OUT)/$(2).log; exit 1)
+
+test-own-checks: $(CHECKS_OUT)/cells/cells.v
+	@rm -rf $(TEST_OUT) && mkdir -p $(TEST_OUT)/rtl
+	@echo "four-state reset with the root gate's resets taken out"
+	@cp rtl/* $(TEST_OUT)/rtl/ && patch -s -p1 -d $(TEST_OUT) < tests/checks/fourstate_root_gate.patch
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-fourstate CHECKS_OUT=$(TEST_OUT) \
+	    FOURSTATE_RTL=$(TEST_OUT)/rtl FOURSTATE_CASES="part.plain top.gates_off",fourstate,^FAIL fourstate)
+	@echo "scan with a chain tied low"
+	@$(call expect_fail,python3 checks/scan_chains.py trace --netlist tests/checks/scan/chain_cut.v --module tracker_part \
+	    --chains 8 --cells $(CHECKS_OUT)/cells/cells.v --out $(TEST_OUT)/scan_cut,scan_cut,^FAIL scan: .*cannot be traced)
+	@echo "scan with one flop's scan enable tied low"
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) scan-fixture CHECKS_OUT=$(CHECKS_OUT),scan_enable,^FAIL scan: .*do not shift)
+	@echo "SLVT share on a netlist with 60% SLVT"
+	@$(call expect_fail,python3 checks/vt_share.py --part tests/checks/vt/tracker_part.v --top tests/checks/vt/tracker_top.v,vt,^FAIL vt: SLVT share over)
+	@echo "IR drop on reports whose drops add to over the limit"
+	@$(call expect_fail,python3 checks/ir_drop.py --part tests/checks/ir/tracker_part --top tests/checks/ir/tracker_top \
+	    --maps $(TEST_OUT)/ir,ir,^FAIL ir: worst rail)
+	@echo "idle power with the sustained activity as the idle one"
+	@$(call expect_fail,PLATFORM_DIR=$(ASAP7) python3 checks/idle_power.py --out $(TEST_OUT)/power $(POWER_ARGS) \
+	    --sustain-activity $(POWER_OUT)/sustain.saif --idle-activity $(POWER_OUT)/sustain.saif,idle_power,^FAIL idle power: idle standard-cell power)
+	@echo "flat timing with the core period cut to 500 ps"
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
+	    FLAT_MODES=func=tests/checks/timing/tracker_top.func.short.sdc FLAT_CORNERS=SS,flat_timing,^FAIL flat timing: worst slack)
+	@echo "PASS test-own-checks: every check failed on its bad input"
+
+# The scan testbench on the fixture with a flop that never sees scan_en
+scan-fixture: $(CHECKS_OUT)/cells/cells.v
+	$(call scan_level,$(TEST_OUT)/scan_enable,--netlist tests/checks/scan/enable_cut.v --module tracker_part --chains 8,tests/checks/scan/enable_cut.v)
+	python3 checks/scan_chains.py judge --log $(TEST_OUT)/scan_enable/run.log --chains 8 --level tracker_part
