@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 -include tools/sim.mk
+include tools/checks.mk
 include flow/tracker_part.mk
 include tools/flow.mk
 include flow/tracker_top.mk

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--part-netlist", required=True)
+parser.add_argument("--top-netlist", required=True)
+parser.add_argument("--part-spef", required=True, help="partition SPEF, CORNER stands for the corner's name")
+parser.add_argument("--top-spef", required=True, help="top SPEF, CORNER stands for the corner's name")
+parser.add_argument("--mode", action="append", required=True, help="NAME=SDC, once for each mode")
+parser.add_argument("--corners", default="SS FF")
+parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--sessions", type=int, default=2, help="sessions run side by side")
+parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
+parser.add_argument("--sta", default="sta")
+args = parser.parse_args()
+
+
+def fail(text):
+    print(f"FAIL flat timing: {text}")
+    sys.exit(1)
+
+
+modes = []
+for entry in args.mode:
+    name, _, sdc = entry.partition("=")
+    modes.append((name, sdc))
+corners = args.corners.split()
+
+# Check every input before the first session
+needed = [args.part_netlist, args.top_netlist] + [sdc for _, sdc in modes]
+for corner in corners:
+    needed += [args.part_spef.replace("CORNER", corner), args.top_spef.replace("CORNER", corner)]
+missing = [path for path in needed if not Path(path).is_file()]
+if missing:
+    fail(f"missing input {', '.join(missing)}")
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+threads = max(1, args.threads // args.sessions)
+print(f"flat timing of tracker_top with four copies of tracker_part, clocks {args.clocks}")
+print(f"  netlists {args.top_netlist}, {args.part_netlist}")
+print(f"  parasitics {args.top_spef}, {args.part_spef} (CORNER in {', '.join(corners)})")
+
+
+def session(mode, sdc, corner):
+    log = out / f"{mode}.{corner}.log"
+    # Clock arrivals mean something only behind a built tree, and are read in the main mode alone
+    arrivals_wanted = "1" if args.clocks == "propagated" and mode == modes[0][0] else "0"
+    environment = dict(os.environ, FLAT_ARRIVALS=arrivals_wanted, FLAT_CORNER=corner, FLAT_SDC=sdc, FLAT_CLOCKS=args.clocks,
+                       FLAT_PART_NETLIST=args.part_netlist, FLAT_TOP_NETLIST=args.top_netlist,
+                       FLAT_PART_SPEF=args.part_spef.replace("CORNER", corner),
+                       FLAT_TOP_SPEF=args.top_spef.replace("CORNER", corner), CHECK_THREADS=str(threads))
+    command = [args.sta, "-no_init", "-no_splash", "-exit", str(HERE / "timing" / "flat_timing.tcl")]
+    print(f"running {mode} at {corner}, log {log}", flush=True)
+    with open(log, "w") as stream:
+        try:
+            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return mode, corner, None, f"timed out after {args.timeout} s"
+    return mode, corner, status, log
+
+
+jobs = [(mode, sdc, corner) for mode, sdc in modes for corner in corners]
+with ThreadPoolExecutor(max_workers=args.sessions) as pool:
+    finished = list(pool.map(lambda job: session(*job), jobs))
+
+SLACK = re.compile(r"^FLAT (setup|hold) wns (\S+) tns (\S+) failing (\d+)$")
+ARRIVAL = re.compile(r"^FLAT arrival (u_part\d) clock_pin (\S+) registers (\S+) count (\d+)$")
+TOP = re.compile(r"^FLAT arrival top registers (\S+) count (\d+)$")
+results, arrivals, problems = {}, {}, []
+for mode, corner, status, log in finished:
+    if status is None:
+        problems.append(f"{mode}/{corner} {log}")
+        continue
+    text = Path(log).read_text(errors="replace")
+    lines = text.splitlines()
+    if status != 0 or "FLAT DONE" not in lines:
+        errors = [line for line in lines if "rror" in line][:3]
+        problems.append(f"{mode}/{corner} ended with status {status} before its last step: {'; '.join(errors) or 'see ' + str(log)}")
+        continue
+    for line in lines:
+        if match := SLACK.match(line):
+            kind, worst, total, failing = match.groups()
+            try:
+                results[(mode, corner, kind)] = (float(worst), float(total), int(failing))
+            except ValueError:
+                problems.append(f"{mode}/{corner}: cannot read {line!r}")
+        elif match := ARRIVAL.match(line):
+            arrivals[(mode, corner, match.group(1))] = match.groups()[1:]
+        elif match := TOP.match(line):
+            arrivals[(mode, corner, "top")] = match.groups()
+    for kind in ("setup", "hold"):
+        if (mode, corner, kind) not in results:
+            problems.append(f"{mode}/{corner}: no {kind} slack in {log}")
+    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
+    if unannotated and int(unannotated.group(1)) > 0:
+        print(f"note: {mode}/{corner} has {unannotated.group(1)} drivers without parasitics")
+
+# Summarize
+print(f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'fails':>6s} {'hold WNS':>9s} {'hold TNS':>9s} {'fails':>6s}  (ps)")
+worst = None
+for mode, _ in modes:
+    for corner in corners:
+        if (mode, corner, "setup") not in results or (mode, corner, "hold") not in results:
+            continue
+        setup, hold = results[(mode, corner, "setup")], results[(mode, corner, "hold")]
+        print(f"{mode:6s} {corner:6s} {setup[0]:10.1f} {setup[1]:11.1f} {setup[2]:6d} {hold[0]:9.1f} {hold[1]:9.1f} {hold[2]:6d}")
+        for kind, value in (("setup", setup[0]), ("hold", hold[0])):
+            if worst is None or value < worst[0]:
+                worst = (value, f"{kind} {mode}/{corner}")
+
+if args.clocks == "ideal":
+    print("clock arrival: not reported, since the clocks are ideal")
+else:
+    print(f"clock arrival (ps), mode {modes[0][0]}: each partition's clock pin and registers against the top's registers")
+for mode, _ in modes:
+    for corner in corners:
+        top = arrivals.get((mode, corner, "top"))
+        if not top:
+            continue
+        print(f"  {mode}/{corner}: top registers {top[0]} ({top[1]})")
+        for index in range(4):
+            entry = arrivals.get((mode, corner, f"u_part{index}"))
+            if entry:
+                pin, mean, count = entry
+                gap = f"{float(mean) - float(top[0]):+.1f}" if "none" not in (mean, top[0]) else "n/a"
+                print(f"    u_part{index}: clock pin {pin}, registers {mean} ({count}), registers minus top {gap}")
+
+if problems:
+    for problem in problems:
+        print(f"error: {problem}")
+    fail(f"{len(problems)} of {len(jobs)} sessions gave no result")
+if worst[0] < 0:
+    print(f"FAIL flat timing: worst slack {worst[0]:.1f} ps ({worst[1]}), clocks {args.clocks}")
+    sys.exit(1)
+print(f"PASS flat timing: worst slack {worst[0]:.1f} ps ({worst[1]}), clocks {args.clocks}")

@@ -1,0 +1,13 @@
+// SLVT fixture: three of five cells are SLVT
+
+module tracker_part (a, y);
+ input a;
+ output y;
+ wire n1, n2, n3, n4;
+
+ INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));
+ INVx1_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+ INVx1_ASAP7_75t_SL u3 (.A(n2), .Y(n3));
+ BUFx2_ASAP7_75t_R u4 (.A(n3), .Y(n4));
+ BUFx2_ASAP7_75t_L u5 (.A(n4), .Y(y));
+endmodule
