@@ -37,6 +37,17 @@ ci-early: part ci-top
 	signoff run signoff/tracker_part.toml --early $(PART)/7_detail_place.def --out $(CI_OUT)/part_early
 	signoff run signoff/tracker_top.toml --early $(TOP)/6_detail_place.def --out $(CI_OUT)/top_early
 
-ci: model ci-flow check-floorplan test-flow-checks eqcheck-part ci-early ci-signoff
+ci: model ci-flow check-floorplan test-flow-checks eqcheck-part ci-early ci-signoff check-fourstate
 	bash tests/lanes/run.sh
 	@echo "ci: every step passed"
+
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) part-gds || status=1; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) top || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
