@@ -47,6 +47,7 @@ signoff:
 	status=0; \
 	$(MAKE) part-gds || status=1; \
 	$(MAKE) signoff-part || status=1; \
+	$(MAKE) synthesis-top || status=1; \
 	$(MAKE) top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) check-own || status=1; \
