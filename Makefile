@@ -52,3 +52,20 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
+
+# Small pictures of both levels for the documents, placed and routed
+PICTURE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen
+PART_PICTURE_ENV := $(PICTURE_ENV) MEMORIES="fakeregfile_64x64 fakeram7_64x256" PICTURE_RESOLUTION=0.25
+TOP_PICTURE_ENV := $(PICTURE_ENV) TOP_MEMORY=fakeram_256x64 TOP_PART_LEF=build/tracker_part/views/tracker_part.lef PICTURE_RESOLUTION=0.5
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	$(PART_PICTURE_ENV) PICTURE_DEF=build/tracker_part/7_detail_place.def PICTURE_PNG=doc/images/tracker_part_placed.png \
+	    openroad -threads 4 -no_init -exit flow/picture.tcl > /dev/null
+	$(PART_PICTURE_ENV) PICTURE_DEF=build/tracker_part/final.def PICTURE_PNG=doc/images/tracker_part_routed.png \
+	    openroad -threads 4 -no_init -exit flow/picture.tcl > /dev/null
+	$(TOP_PICTURE_ENV) PICTURE_DEF=build/tracker_top/6_detail_place.def PICTURE_PNG=doc/images/tracker_top_placed.png \
+	    openroad -threads 4 -no_init -exit flow/top_picture.tcl > /dev/null
+	$(TOP_PICTURE_ENV) PICTURE_DEF=build/tracker_top/final.def PICTURE_PNG=doc/images/tracker_top_routed.png \
+	    openroad -threads 4 -no_init -exit flow/top_picture.tcl > /dev/null
