@@ -28,7 +28,13 @@ SIGNOFF_CI_CHECKS := lock,design,bench,mutants
 .PHONY: ci ci-signoff ci-early ci-top
 ci-signoff:
 	signoff lock
+	$(MAKE) -j 2 ci-signoff-part ci-signoff-top
+
+.PHONY: ci-signoff-part ci-signoff-top
+ci-signoff-part:
 	signoff run signoff/tracker_part.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/part
+
+ci-signoff-top:
 	signoff run signoff/tracker_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/top
 
 ci-top: part-gds synthesis-top top-detail-place top-timing top-channels test-top-channels
