@@ -178,3 +178,62 @@ Clock gating
 ------------
 
 Each partition has one root clock gate beside its clock pin. Its enable comes from a register on the ungated trunk, set one cycle ahead from `obs_valid`, the pipeline occupancy, a pending close or update, a Stokes report, `jones_valid` and the registered reset, and reset to 1. Leaf gates under it cover the window registers, each lane, the updater and the Stokes accumulator. Registers that first capture a valid-only input (`jones_valid`, the collector's inputs, the history inputs) are on the ungated trunk or behind a leaf gate enabled directly by that valid. Every gate is an ICGx1_ASAP7_75t_R behind a wrapper with its test enable on `scan_en`. The top gates the tracker, the collector and the history capture the same way.
+
+Floorplan, power and budgets
+----------------------------
+
+Inside the partition the data flows west to east. The observation and tap pins are on the west edge, the six accumulator register files stand in a row along the south edge (R0, a 5 um pin channel west of each, each lane's logic north of its memory), the master tap memory is in the north-east corner with its pins facing west toward the updater, and the Stokes, Jones, configuration, clock, reset and scan pins are on the east edge. The clock pin and the root gate are at the middle of the east edge. At `LANES` = 9 the floorplan opens a second row of register files, since a row holds six at most.
+
+The four partitions stand in a column at the west edge of the top, `u_part0` and `u_part2` R0, `u_part1` and `u_part3` MX. The channels between them are 10.80, 9.72 and 10.80 um: the partition's height is an even number of rows, so both orientations share rail order, and each copy is put on the row and M4 track grid, which moves the MX copies by one row pitch. The limit is 12 um. The spine east of the column holds the top logic, with each partition's boundary registers beside it, and the history memories stand on the east edge, R0, pins facing west.
+
+The static drop limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the simulated workload. The drops of the two levels add, so the partition takes 0.8% and the top 1.6%, each per rail at the workload's power. The partition's grid has M5 straps of 0.12 um at a 10.8 um pitch and M6 straps of 0.288 um at 6.48 um, the coarsest pair that meets 0.8% at an estimated 50 mW (the next coarser step gives 1.0%). The top adds M7 straps of 0.544 um at 10 um over the partitions' M6 pins and M8 and M9 meshes of 1.6 um straps at 10 um, fed only at flip-chip bumps on a 50 um pitch, VDD and VSS alternating. The flow's README files give the full derivations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the level
+     - Reason
+   * - Top `obs*`, `tap*`
+     - 380 ps
+     - The equalizer is adjacent.
+   * - Top `ahb_*`
+     - 1.25 ns on hclk
+     - Fabric timing.
+   * - Partition west ports
+     - 420 ps
+     - 380 ps at the top pin plus 40 ps of top wire and buffer.
+   * - Partition east ports
+     - 55% of the period (489 ps)
+     - Every east port is registered inside the partition, and the top's registers face it across the spine.
+   * - Scan ports
+     - 30% of the period
+     - Adjacent blocks in shift.
+
+Every budget counts from the mean clock arrival at the registers of its level. The top's tree therefore drives each partition's clock pin early by that partition's insertion delay, as its Liberty view gives it. In functional mode `scan_en` is held at 0, because it only changes with the clocks stopped, and shift mode times it.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit 551bbc1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - `tracker_part`
+     - 100.440 x 149.580
+     - 15,024
+     - 98.280 x 147.420
+     - 14,488
+   * - `tracker_top`
+     - 145.206 x 633.960
+     - 92,055
+     - 140.886 x 629.640
+     - 88,707
+
+The partition's core holds 4,860 um2 of synthesized cells and 2,961 um2 of memories, so 7,821 um2 at 54% gives 14,483 um2, rounded up to whole rows (546 rows of 0.27 um) and sites. The top's height is four partitions of 149.58 um, three channels (10.80, 9.72 and 10.80 um, set by the row and track grid of the R0 and MX copies) and the core margins. Its width is the 5.4 um column west of the partitions, a partition, the 35 um spine and the margins.
