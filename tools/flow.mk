@@ -31,7 +31,7 @@ settings = $(foreach name,$(sort $(1)),'$(name)=$($(name))') NUM_CORES=$(NUM_COR
 
 .PHONY: FORCE part synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract \
     clock-tree global-route detail-route eco finish views part-gds \
-    ci-flow check-floorplan test-flow-checks eqcheck-part synthesis-top
+    ci-flow check-floorplan test-flow-checks equivalence-part synthesis-top
 
 synthesis: $(PART)/1_synth.v
 floorplan: $(PART)/2_floorplan.odb
@@ -227,7 +227,7 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(v
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz)) \
     $(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-eqcheck-part: $(PART)/7_detail_place.odb
+equivalence-part: $(PART)/7_detail_place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(filter %.lib,$(EQ_LIBS)),--lib $(lib)) -I rtl -D TRACKER_LANES=$(LANES) \
 	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(PART_SOURCES) \
