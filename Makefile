@@ -14,7 +14,7 @@ include flow/tracker_top.mk
 help:
 	@echo "make part: the partition from synthesis to placed database, timing reports and abstract views"
 	@echo "make synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract"
-	@echo "make ci-flow check-floorplan test-flow-checks eqcheck-part synthesis-top"
+	@echo "make ci-flow check-floorplan test-flow-checks equivalence-part synthesis-top"
 
 # Reference model
 .PHONY: model
@@ -43,7 +43,7 @@ ci-early: part ci-top
 	signoff run signoff/tracker_part.toml --early $(PART)/7_detail_place.def --out $(CI_OUT)/part_early
 	signoff run signoff/tracker_top.toml --early $(TOP)/6_detail_place.def --out $(CI_OUT)/top_early
 
-ci: model ci-flow check-floorplan test-flow-checks eqcheck-part ci-early ci-signoff check-fourstate
+ci: model ci-flow check-floorplan test-flow-checks equivalence-part ci-early ci-signoff check-fourstate
 	bash tests/lanes/run.sh
 	@echo "ci: every step passed"
 
