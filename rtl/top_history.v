@@ -3,6 +3,7 @@
 module top_history (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         checks_armed,
   input  wire         scan_en,
   input  wire         capture_en,
   input  wire         round_close,
@@ -77,7 +78,7 @@ module top_history (
 
   // Check that rounds do not overlap
   always @(posedge clk) begin
-    if (rst_n && partial_valid && capture_en) begin
+    if (checks_armed && partial_valid && capture_en) begin
       assert (!errpow_active);
     end
   end

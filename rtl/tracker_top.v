@@ -388,10 +388,16 @@ module tracker_top (
     .jones_data(jones_data)
   );
 
+  // Arm the assertions once the pin reset has reached the units
+  // From an arbitrary power-up state the registered reset is itself unknown
+  // until the first edge, so the checks also wait for the pin.
+  wire checks_armed = core_rst_n & core_rst_q_n;
+
   // Capture history
   top_history u_history (
     .clk(clk_core),
     .rst_n(core_rst_q_n),
+    .checks_armed(checks_armed),
     .scan_en(scan_en),
     .capture_en(capture_en),
     .round_close(round_close),
@@ -432,7 +438,7 @@ module tracker_top (
   end
 
   always @(posedge clk_core) begin
-    if (core_rst_q_n && loop_busy) begin
+    if (checks_armed && loop_busy) begin
       assert ((&jones_valid) || (loop_age < 5'd13));
     end
   end
