@@ -215,7 +215,7 @@ Every budget counts from the mean clock arrival at the registers of its level. T
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit 551bbc1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
+The RTL is frozen at commit 1f913f1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
 
 .. list-table::
    :header-rows: 1
