@@ -72,3 +72,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 
      - 6,119 um2 movable, 76.6% with partitions
+   * - `part_route.rst`
+     - 9914dc1
+     - partition
+     - detailed route, ECO, fill, GDS
+     - +19.5 (flow), +23.2 (sign-off)
+     - 0
+     - +6291
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 8,923 um2 cells, 62%
+   * - `top_route.rst`
+     - 9914dc1
+     - top
+     - detailed route, ECO, fill, GDS
+     - -36.7 (flow), -3.8 (sign-off)
+     - -3.8 (sign-off)
+     - passes
+     - passes (sign-off)
+     - 0
+     - 0
+     - 68,583 um2 with partitions, 77%
