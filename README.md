@@ -15,7 +15,7 @@ Figures come from a rebuild of both levels from a clean checkout of commit e118b
 | Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +23.2 ps; top -3.8 ps (1 endpoint) | partition run, top run |
 | Hold, SS and FF, func and shift | slack >= 0 | partition +7.3 ps (FF); top passes every hold item | partition run, top run |
 | Shift mode setup at 10 ns | slack >= 0 | partition +6.29 ns; top passes | partition run, top run |
-| Static IR drop at 1.25 x peak, both levels | 3% per rail | partition 0.72% VDD, 0.62% VSS at the workload (limit 0.8%); top figure in `runs/final_signoff.rst` | partition run, top run |
+| Static IR drop at 1.25 x peak, both levels | 3% per rail | 3.78% on VDD: partition 0.72% (share 0.8%), top 2.30% (share 1.6%) at the workload | partition run, top run |
 | Idle standard-cell power | 15% of sustained | partitions 2.2% (0.59 of 27.2 mW each); top not measured | own check, first routed layout |
 | SLVT share of cells | 32% | 14.4% partition, 15.5% top, 14.7% in all | own check on the rebuild |
 | Partition starting utilization | 54% | 54.0% (61.6% routed) | flow, partition run |
@@ -24,16 +24,16 @@ Figures come from a rebuild of both levels from a clean checkout of commit e118b
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
 | Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,817 (limit 48,000), 217,621 placed in all | partition run, top run |
 | Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 99.4% | partition run, top run |
-| Mutants | 26 of 30 and 14 of 20 | partition 24 and 17, top 25 and 15 | partition run; top from the mutant run after the last bench change |
+| Mutants | 26 of 30 and 14 of 20 | partition 24 and 17 (open); top passes both draws | partition run; CI run of commit e118be1 |
 | DRC, LVS, routing | no marker | partition clean; top routing and LVS clean | partition run, top run |
 
 ## What is closed and what is open
 
 Closed at the partition: timing in both modes at every corner, drop (0.72%), clock slew and skew, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, and the gate-level runs (24 of 24 after the last RTL change, in a separate `--only gatesim` run). Open at the partition: the all-module mutant bar (24 of 30; the six survivors change no output at `LANES` = 6, and the proof that would set them aside did not run on the earlier RTL), and the sign-off record, which the next whole run writes.
 
-Open at the top: one setup endpoint at -3.8 ps on a west input, 66 slew pins on the scan enable nets of the top's own chains and one scan input without a port buffer, the gate-level runs (the partitions' RTL assertions fire in the first clock cycle from random starts, before reset reaches them), the levels check, which waits for the partition's PASS, and the all-module mutant bar (25 of 30). The checks still running when these figures were taken are named in `runs/final_signoff.rst`.
+Open at the top: the static drop (2.30% on VDD and 2.23% on VSS against its 1.6% share, over the partitions, so 3.78% across both levels at 1.25 times the workload), one setup endpoint at -3.8 ps on a west input, 66 slew pins on the scan enable nets of the top's own chains and one scan input without a port buffer, the gate-level runs (the partitions' RTL assertions fire in the first clock cycle from random starts, before reset reaches them), the levels check, which waits for the partition's PASS. The top's mutant draws pass since the RTL functions were made automatic. The checks still running when these figures were taken are named in `runs/final_signoff.rst`.
 
-Open in the project's own checks: flat timing across the hierarchy found hold misses of up to 16.5 ps inside two partitions on the first routed layouts, and the drop across both levels and the top's idle power wait for the top's figures. At synthesis the design is 53% above the plan's cell estimate (4 x 34,710 + 38,817 = 177,657 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval.
+Open in the project's own checks: flat timing across the hierarchy found hold misses of up to 16.5 ps inside two partitions on the first routed layouts, and the top's idle power was not measured on the final layout. At synthesis the design is 53% above the plan's cell estimate (4 x 34,710 + 38,817 = 177,657 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval.
 
 The RTL is frozen at commit 1f913f1. Every open item stands in `signoff/pending` or `tb/pending` with its figure.
 
