@@ -35,7 +35,7 @@ Open at the top: the static drop (2.30% on VDD and 2.23% on VSS against its 1.6%
 
 Open in the project's own checks: flat timing across the hierarchy found hold misses of up to 16.5 ps inside two partitions on the first routed layouts, and the top's idle power was not measured on the final layout. At synthesis the design is 53% above the plan's cell estimate (4 x 34,710 + 38,817 = 177,657 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval.
 
-The RTL is frozen at commit 1f913f1. Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+The RTL is frozen at commit 1f913f1. Every open item stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
@@ -70,4 +70,4 @@ The project needs the installed `signoff` command, which is its sign-off, Verila
 - `flow/README.rst`, `flow/README_top.rst`: the flows of both levels, with the floorplan and grid derivations
 - `checks/README.rst`: the project's own checks
 - `runs/`: the table of runs and a record of each run that decided something
-- `signoff/pending`, `tb/pending`: every open item with its figure
+- `signoff/pending`: every open item with its figure
