@@ -8,7 +8,7 @@ Partition
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no copy of the locked limits beside the rebuild's checkout)
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -58,7 +58,7 @@ Top
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no copy of the locked limits beside the rebuild's checkout)
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 75 s
    PASS  design       14 of 14 items passed, 75 s
