@@ -104,4 +104,4 @@ The failing items:
 - **Gate-level runs.** At the top the partitions run as RTL, and their assertions (the close buffer and the accumulator read against a pending write) fire in the first clock cycle from random and all-ones starts, before the reset reaches them. The design's outputs are not at fault. The assertions must be armed from a source that is known in the first cycle.
 - **Macros.** The check stopped on a missing file because the run's checkout was replaced while it read it. It was not run again.
 
-Not run in this record: an ECO on either routed database (the ECO stage passed both through unchanged), and the checks that the top's run had not reached when this record was written (its DRC, exceptions, levels, goals, faults and record).
+Not run in this record: an ECO on either routed database (the ECO stage passed both through unchanged), and the checks that the top's run had not reached when this record was written (its DRC, levels, goals, faults and record).
