@@ -43,7 +43,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. It takes about 20 minutes.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. A run from a clean clone took about 50 minutes here, most of it in the two mutant runs, so it is over the 20-minute aim.
 
 | Target | Result |
 |---|---|
