@@ -1,7 +1,7 @@
 Whole sign-off of the rebuild
 =============================
 
-Both levels were rebuilt from a clean checkout of commit e118be1 (RTL of commit 551bbc1) and judged by the whole sign-off command. The partition took 5 minutes from synthesis to GDS and views, and its sign-off 30 minutes. The top took 12 minutes to GDS and views, and its sign-off ran for over 40 minutes beside other runs. These runs have no copy of the locked limits beside the checkout, so their lock item reads N/A; the lock check passes in the repository and in CI.
+Both levels were rebuilt from a clean checkout of commit 9914dc1 (RTL of commit 551bbc1) and judged by the whole sign-off command. The partition took 5 minutes from synthesis to GDS and views, and its sign-off 30 minutes. The top took 12 minutes to GDS and views, and its sign-off ran for over 40 minutes beside other runs. These runs have no copy of the locked limits beside the checkout, so their lock item reads N/A; the lock check passes in the repository and in CI.
 
 Partition
 ---------
