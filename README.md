@@ -8,7 +8,7 @@ The routed partition is in `doc/images/tracker_part_routed.png`.
 
 ## Targets
 
-Figures come from a rebuild of both levels from a clean checkout of commit e118be1 (RTL of commit 551bbc1, which differs from the frozen RTL only in when two assertions are armed), unless the row names another run. "Partition run" and "top run" are that rebuild's whole sign-off runs, and `runs/final_signoff.rst` keeps their report lines.
+Figures come from a rebuild of both levels from a clean checkout of commit 9914dc1 (RTL of commit 551bbc1, which differs from the frozen RTL only in when two assertions are armed), unless the row names another run. "Partition run" and "top run" are that rebuild's whole sign-off runs, and `runs/final_signoff.rst` keeps their report lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Figures come from a rebuild of both levels from a clean checkout of commit e118b
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
 | Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,817 (limit 48,000), 217,621 placed in all | partition run, top run |
 | Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 99.4% | partition run, top run |
-| Mutants | 26 of 30 and 14 of 20 | partition 24 and 17 (open); top passes both draws | partition run; CI run of commit e118be1 |
+| Mutants | 26 of 30 and 14 of 20 | partition 24 and 17 (open); top passes both draws | partition run; CI run of commit aac7953 |
 | DRC, LVS, routing | no marker | partition clean; top routing and LVS clean | partition run, top run |
 
 ## What is closed and what is open
