@@ -30,28 +30,8 @@ foreach corner $corners {
     read_liberty {*}$option [string map [list _slow.lib _$corner.lib] $::env(TOP_PART_LIB)]
 }
 
-proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
-proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
-
-# Find the instances of one master, in the order of their names
-proc instances_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} { dict set found [$inst getName] $inst }
-    }
-    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
-}
-
-# Ports whose names match any of the patterns
-proc ports_matching {patterns} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
-        }
-    }
-    return $found
-}
+# Load the shared queries
+source flow/query.tcl
 
 # Read a saved stage with the constraints of one mode. Behind the clock tree the SDC times the ports from
 # the registers' mean clock arrival, which it finds only with ::clock_tree_built set.
