@@ -13,7 +13,7 @@ export NETLIST := $(PART)/1_synth.v
 export SDC_FILE := constraints/tracker_part.func.sdc
 SDC_SHIFT := constraints/tracker_part.shift.sdc
 SDC_SHARED := constraints/tracker_common.sdc
-FLOW_COMMON := flow/load.tcl
+FLOW_COMMON := flow/load.tcl flow/query.tcl
 
 # The settings each stage reads
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN ACCUMULATOR_MACRO TAP_MACRO \

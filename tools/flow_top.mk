@@ -7,7 +7,7 @@ TOP_RUN := TOP_RESULTS=$(TOP) TOP_DESIGN=$(TOP_DESIGN) TOP_NETLIST=$(TOP_NETLIST
     TOP_PARTITION=$(TOP_PARTITION) TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=8
 TOP_LAYPNR := $(TOP_RUN) laypnr -threads 8 -no_splash -exit
-TOP_COMMON := flow/top_load.tcl $(wildcard tools/hooks/top_repair.tcl)
+TOP_COMMON := flow/top_load.tcl flow/query.tcl $(wildcard tools/hooks/top_repair.tcl)
 
 # The settings each stage reads
 TOP_FLOORPLAN_SETTINGS := TOP_SITE TOP_CORE_MARGIN TOP_WEST_GAP TOP_PARTITIONS TOP_PARTITION_ORIENTS TOP_CHANNEL \
