@@ -4,6 +4,7 @@ module top_ahb (
   input  wire        hclk,
   input  wire        rst_n,
   input  wire        core_rst_n,
+  input  wire        scan_en,
   input  wire        ahb_hsel,
   input  wire [7:0]  ahb_haddr,
   input  wire [1:0]  ahb_htrans,
@@ -139,7 +140,17 @@ module top_ahb (
                    || ((state == STATE_CHECK) && block_len_legal);
   assign block_len_legal = (ahb_hwdata[4:0] >= BLOCK_LEN_MIN) && (ahb_hwdata[4:0] <= 5'd16);
 
-  always @(posedge hclk) begin
+  // Gate the register file in the write and check phases and in reset
+  wire registers_clk;
+
+  clock_gate u_registers_gate (
+    .clk(hclk),
+    .enable(write_now | (state == STATE_CHECK) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(registers_clk)
+  );
+
+  always @(posedge registers_clk) begin
     if (!rst_n) begin
       track_en <= 1'b0;
       capture_en <= 1'b0;
@@ -287,7 +298,17 @@ module top_ahb (
     end
   end
 
-  always @(posedge hclk) begin
+  // Gate the bundle with its send
+  wire bundle_clk;
+
+  clock_gate u_bundle_gate (
+    .clk(hclk),
+    .enable(cfg_send),
+    .scan_en(scan_en),
+    .gclk(bundle_clk)
+  );
+
+  always @(posedge bundle_clk) begin
     if (cfg_send) begin
       bundle_track_en <= track_en;
       bundle_capture_en <= capture_en;
@@ -317,19 +338,35 @@ module top_ahb (
     if (!rst_n) begin
       fetch_req <= 1'b0;
       fetch_sent <= 1'b0;
-      fetch_addr <= 9'd0;
     end else if (state != STATE_FETCH || !core_rst_n) begin
       fetch_sent <= 1'b0;
     end else if (fetch_start) begin
       fetch_req <= ~fetch_req;
       fetch_sent <= 1'b1;
-      fetch_addr <= hist_addr;
     end else if (fetch_done) begin
       fetch_sent <= 1'b0;
     end
   end
 
-  always @(posedge hclk) begin
+  // Gate the fetch address and the fetched entry in the fetch phase and in reset
+  wire history_clk;
+
+  clock_gate u_history_gate (
+    .clk(hclk),
+    .enable((state == STATE_FETCH) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(history_clk)
+  );
+
+  always @(posedge history_clk) begin
+    if (!rst_n) begin
+      fetch_addr <= 9'd0;
+    end else if (fetch_start) begin
+      fetch_addr <= hist_addr;
+    end
+  end
+
+  always @(posedge history_clk) begin
     if (!rst_n) begin
       hist_lo <= 32'd0;
       hist_hi <= 32'd0;

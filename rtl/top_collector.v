@@ -18,7 +18,6 @@ module top_collector (
   output reg  [16:0]  average_scale
 );
 
-  integer p;
   integer s;
   integer t;
   integer u;
@@ -27,9 +26,9 @@ module top_collector (
 
   // Register reports beside each partition
   reg  [15:0] hit;
-  reg  [31:0] in_p12    [0:3];
-  reg  [31:0] in_p13    [0:3];
-  reg  [31:0] in_errpow [0:3];
+  wire [31:0] in_p12    [0:3];
+  wire [31:0] in_p13    [0:3];
+  wire [31:0] in_errpow [0:3];
 
   // Decode the subcarrier and the sum masks at the input
   // The masks replace a bypass mux in front of the adders. The enable mask is
@@ -47,36 +46,6 @@ module top_collector (
     for (v = 0; v < 4; v = v + 1) begin
       hit_next[4 * v +: 4] = {4{stokes_valid[v]}} & (4'b0001 << stokes_sc[2 * v +: 2]);
       take_next[v] = |(hit_next[4 * v +: 4] & sc_enable[4 * v +: 4]);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      hit <= 16'd0;
-      enabled <= 16'd0;
-      keep12 <= 16'd0;
-      keep13 <= 16'd0;
-      take12 <= 4'd0;
-      take13 <= 4'd0;
-      cfg_load_late <= 1'b0;
-    end else begin
-      hit <= hit_next;
-      enabled <= sc_enable;
-      keep12 <= sc_enable & ~hit_next;
-      keep13 <= sc_enable & ~hit_next;
-      take12 <= take_next;
-      take13 <= take_next;
-      cfg_load_late <= cfg_load;
-    end
-  end
-
-  always @(posedge clk) begin
-    for (p = 0; p < 4; p = p + 1) begin
-      if (stokes_valid[p]) begin
-        in_p12[p] <= stokes_data[96 * p +: 32];
-        in_p13[p] <= stokes_data[96 * p + 32 +: 32];
-        in_errpow[p] <= stokes_errpow[32 * p +: 32];
-      end
     end
   end
 
@@ -98,6 +67,76 @@ module top_collector (
     .scan_en(scan_en),
     .gclk(gclk)
   );
+
+  // Gate the decode registers with this cycle's reports and the registered enable
+  // Their next value differs from their own only in a cycle with a report, the cycle after one, or the cycle
+  // after a configuration load, and the registered enable covers the last two.
+  wire decode_clk;
+
+  clock_gate u_decode_gate (
+    .clk(clk),
+    .enable((|stokes_valid) | clock_enable),
+    .scan_en(scan_en),
+    .gclk(decode_clk)
+  );
+
+  always @(posedge decode_clk) begin
+    if (!rst_n) begin
+      hit <= 16'd0;
+      enabled <= 16'd0;
+      keep12 <= 16'd0;
+      keep13 <= 16'd0;
+      take12 <= 4'd0;
+      take13 <= 4'd0;
+    end else begin
+      hit <= hit_next;
+      enabled <= sc_enable;
+      keep12 <= sc_enable & ~hit_next;
+      keep13 <= sc_enable & ~hit_next;
+      take12 <= take_next;
+      take13 <= take_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_load_late <= 1'b0;
+    end else begin
+      cfg_load_late <= cfg_load;
+    end
+  end
+
+  // Gate each partition's input registers with its report valid
+  // The valid leaves a partition register, so it drives the gate with no logic between.
+  genvar q;
+
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_input
+      wire        input_clk;
+      reg  [31:0] p12;
+      reg  [31:0] p13;
+      reg  [31:0] errpow;
+
+      clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(stokes_valid[q]),
+        .scan_en(scan_en),
+        .gclk(input_clk)
+      );
+
+      always @(posedge input_clk) begin
+        if (stokes_valid[q]) begin
+          p12 <= stokes_data[96 * q +: 32];
+          p13 <= stokes_data[96 * q + 32 +: 32];
+          errpow <= stokes_errpow[32 * q +: 32];
+        end
+      end
+
+      assign in_p12[q] = p12;
+      assign in_p13[q] = p13;
+      assign in_errpow[q] = errpow;
+    end
+  endgenerate
 
   // View the store with this cycle's reports
   reg  [31:0] store_p12    [0:15];

@@ -140,7 +140,17 @@ module top_history (
     end
   end
 
-  always @(posedge clk) begin
+  // Gate the fetched entry with the busy register, which is high in every cycle that loads it
+  wire fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch_busy),
+    .scan_en(scan_en),
+    .gclk(fetch_clk)
+  );
+
+  always @(posedge fetch_clk) begin
     if (xfer_ready && fetch_busy) begin
       fetch_data <= fetch_buffer ? trace_read : errpow_read;
       fetch_ptr <= {trace_wrapped, errpow_wrapped, trace_ptr, errpow_ptr};

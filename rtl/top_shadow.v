@@ -4,6 +4,7 @@ module top_shadow (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        hclk_rst_n,
+  input  wire        scan_en,
   input  wire        cfg_req,
   output reg         cfg_ack,
   output wire        cfg_load,
@@ -24,18 +25,16 @@ module top_shadow (
   output reg         capture_en,
   output reg  [4:0]  track_shift,
   output reg  [15:0] sc_enable,
-  output reg  [3:0]  cfg_loaded,
-  output reg  [19:0] cfg_block_len,
-  output reg  [63:0] cfg_acq_len,
-  output reg  [15:0] cfg_mu_shift,
-  output reg  [15:0] cfg_reg_shift,
-  output reg  [79:0] cfg_r2_cma,
-  output reg  [79:0] cfg_r2_rd0,
-  output reg  [79:0] cfg_r2_rd1,
-  output reg  [79:0] cfg_r2_rd2
+  output wire [3:0]  cfg_loaded,
+  output wire [19:0] cfg_block_len,
+  output wire [63:0] cfg_acq_len,
+  output wire [15:0] cfg_mu_shift,
+  output wire [15:0] cfg_reg_shift,
+  output wire [79:0] cfg_r2_cma,
+  output wire [79:0] cfg_r2_rd0,
+  output wire [79:0] cfg_r2_rd1,
+  output wire [79:0] cfg_r2_rd2
 );
-
-  integer p;
 
   // Synchronize the request
   wire req_sync;
@@ -70,8 +69,38 @@ module top_shadow (
     end
   end
 
+  // Open the gates while a request is pending or in reset
+  // A request is pending from the synchronized toggle until the acknowledge follows it, which covers every
+  // cycle of cfg_load. The enable is two gates from registers, since the toggle cannot be seen a cycle earlier
+  // without reading the synchronizer's first stage.
+  wire       load_enable;
+  wire       fields_clk;
+  wire [3:0] part_clk;
+
+  assign load_enable = (req_sync ^ cfg_ack) | ~rst_n;
+
+  clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(load_enable),
+    .scan_en(scan_en),
+    .gclk(fields_clk)
+  );
+
+  genvar g;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_part_gate
+      clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(load_enable),
+        .scan_en(scan_en),
+        .gclk(part_clk[g])
+      );
+    end
+  endgenerate
+
   // Load the top's own fields
-  always @(posedge clk) begin
+  always @(posedge fields_clk) begin
     if (!rst_n) begin
       track_en <= 1'b0;
       capture_en <= 1'b0;
@@ -86,30 +115,52 @@ module top_shadow (
   end
 
   // Load one set per partition
-  always @(posedge clk) begin
-    for (p = 0; p < 4; p = p + 1) begin
-      if (!rst_n) begin
-        cfg_loaded[p] <= 1'b0;
-        cfg_block_len[5 * p +: 5] <= 5'd16;
-        cfg_acq_len[16 * p +: 16] <= 16'd1024;
-        cfg_mu_shift[4 * p +: 4] <= 4'd8;
-        cfg_reg_shift[4 * p +: 4] <= 4'd4;
-        cfg_r2_cma[20 * p +: 20] <= 20'h0D333;
-        cfg_r2_rd0[20 * p +: 20] <= 20'h02000;
-        cfg_r2_rd1[20 * p +: 20] <= 20'h0A000;
-        cfg_r2_rd2[20 * p +: 20] <= 20'h12000;
-      end else if (cfg_load) begin
-        cfg_loaded[p] <= 1'b1;
-        cfg_block_len[5 * p +: 5] <= bundle_block_len;
-        cfg_acq_len[16 * p +: 16] <= bundle_acq_len;
-        cfg_mu_shift[4 * p +: 4] <= bundle_mu_shift;
-        cfg_reg_shift[4 * p +: 4] <= bundle_reg_shift;
-        cfg_r2_cma[20 * p +: 20] <= bundle_r2_cma;
-        cfg_r2_rd0[20 * p +: 20] <= bundle_r2_rd0;
-        cfg_r2_rd1[20 * p +: 20] <= bundle_r2_rd1;
-        cfg_r2_rd2[20 * p +: 20] <= bundle_r2_rd2;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_part
+      reg        loaded;
+      reg [4:0]  block_len;
+      reg [15:0] acq_len;
+      reg [3:0]  mu_shift;
+      reg [3:0]  reg_shift;
+      reg [19:0] r2_cma;
+      reg [19:0] r2_rd0;
+      reg [19:0] r2_rd1;
+      reg [19:0] r2_rd2;
+
+      always @(posedge part_clk[g]) begin
+        if (!rst_n) begin
+          loaded <= 1'b0;
+          block_len <= 5'd16;
+          acq_len <= 16'd1024;
+          mu_shift <= 4'd8;
+          reg_shift <= 4'd4;
+          r2_cma <= 20'h0D333;
+          r2_rd0 <= 20'h02000;
+          r2_rd1 <= 20'h0A000;
+          r2_rd2 <= 20'h12000;
+        end else if (cfg_load) begin
+          loaded <= 1'b1;
+          block_len <= bundle_block_len;
+          acq_len <= bundle_acq_len;
+          mu_shift <= bundle_mu_shift;
+          reg_shift <= bundle_reg_shift;
+          r2_cma <= bundle_r2_cma;
+          r2_rd0 <= bundle_r2_rd0;
+          r2_rd1 <= bundle_r2_rd1;
+          r2_rd2 <= bundle_r2_rd2;
+        end
       end
+
+      assign cfg_loaded[g] = loaded;
+      assign cfg_block_len[5 * g +: 5] = block_len;
+      assign cfg_acq_len[16 * g +: 16] = acq_len;
+      assign cfg_mu_shift[4 * g +: 4] = mu_shift;
+      assign cfg_reg_shift[4 * g +: 4] = reg_shift;
+      assign cfg_r2_cma[20 * g +: 20] = r2_cma;
+      assign cfg_r2_rd0[20 * g +: 20] = r2_rd0;
+      assign cfg_r2_rd1[20 * g +: 20] = r2_rd1;
+      assign cfg_r2_rd2[20 * g +: 20] = r2_rd2;
     end
-  end
+  endgenerate
 
 endmodule

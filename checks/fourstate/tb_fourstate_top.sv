@@ -78,6 +78,7 @@ module tb_fourstate_top;
     force dut.u_collector.clock_enable = 1'b0;
     force dut.u_tracker.clock_enable = 1'b0;
     force dut.u_history.clock_enable = 1'b0;
+    force dut.u_broadcast.clock_enable = 4'b0000;
   endtask
 
   task automatic open_gates();
@@ -88,6 +89,7 @@ module tb_fourstate_top;
     release dut.u_collector.clock_enable;
     release dut.u_tracker.clock_enable;
     release dut.u_history.clock_enable;
+    release dut.u_broadcast.clock_enable;
   endtask
 
   // Check the control outputs on every edge once checking starts
@@ -130,9 +132,10 @@ module tb_fourstate_top;
     if (test_case == "gates_off") close_gates();
     repeat (20) @(posedge clk_core);
 
-    $display("gate enables before reset: parts %b%b%b%b, collector %b, tracker %b, history %b",
+    $display("gate enables before reset: parts %b%b%b%b, collector %b, tracker %b, history %b, broadcast %b",
              dut.u_part3.root_enable_q, dut.u_part2.root_enable_q, dut.u_part1.root_enable_q, dut.u_part0.root_enable_q,
-             dut.u_collector.clock_enable, dut.u_tracker.clock_enable, dut.u_history.clock_enable);
+             dut.u_collector.clock_enable, dut.u_tracker.clock_enable, dut.u_history.clock_enable,
+             dut.u_broadcast.clock_enable);
 
     // Pulse each reset for one cycle of its clock
     @(negedge clk_core);
