@@ -51,6 +51,25 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
 
+# Centre of the core's M5 supply strap nearest to x. Each memory clock buffer draws about 50 uA at the
+# peak, and one halfway between two straps dropped 8.5 mV on the thin rails of the row it stands in.
+set strap_centers {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        # Skip the memories' own straps, which are no taller than a memory
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [dbu 60.0]} continue
+        lappend strap_centers [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+proc nearest_strap_x {x} {
+    set best ""
+    foreach center $::strap_centers {
+        if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+    }
+    if {$best eq ""} { error "no M5 supply strap in the core" }
+    return $best
+}
+
 # Give each memory a leaf buffer of its own beside its clock pins, a twin of the buffer that drives the
 # nearest register. A memory clock pin loads 25 fF, fifty register clock pins' worth, and hung straight on
 # a register leaf it slowed that leaf's edges past the clock slew limit.
@@ -73,13 +92,21 @@ foreach entry $memory_clocks {
             [$buffer findITerm A] connect $leaf_net
         }
         [$buffer findITerm Y] connect $net
-        $buffer setLocation $pin_x $pin_y
+        $buffer setLocation [expr {[nearest_strap_x $pin_x] - [$buffer_master getWidth] / 2}] $pin_y
         $buffer setPlacementStatus PLACED
         dict set memory_leaves $memory $net
         puts "$memory clocked by [$buffer getName] beside [$driver getName]"
     }
     $iterm connect [dict get $memory_leaves $memory]
 }
+detailed_placement
+
+# Restitch the chains in clock leaf order. Stitched by location before the tree, half the links joined
+# flops on different leaves, and their skew took 1,441 of the partition's 4,610 hold buffers.
+source flow/scan_order.tcl
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} { lappend chains $chain }
+order_chains_by_leaf $block $chains
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the mean clock arrival
@@ -89,10 +116,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_stage_summary 8_clock_tree.tree
 
-# Repair slew and load (scan_en gets its buffer tree here too), then setup, then hold
+# Repair slew and load (scan_en gets its buffer tree here too), then setup. Hold waits for the global
+# routes: on placement estimates it took 2,969 buffers here and left most of their endpoints 20 to 40 ps
+# over the ECO's margin once the partition was routed and extracted.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,7 @@ if {!$setup_short && !$hold_short && $markers == 0} {
     if {$setup_short || $hold_short} {
         global_route -start_incremental
         if {$setup_short} { repair_timing -setup }
-        if {$hold_short} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) }
+        if {$hold_short} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_options }
         detailed_placement
         check_placement -verbose
         global_route -end_incremental

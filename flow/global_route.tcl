@@ -21,7 +21,7 @@ write_stage_summary 9_global_route.routed
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

@@ -50,6 +50,10 @@ proc load_stage {odb sdc} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Options of the hold repair that the tool settings may add
+set ::hold_repair_options {}
+if {[file exists tools/hooks/part_repair.tcl]} { source tools/hooks/part_repair.tcl }
+
 # Summary of a stage in reports/STAGE.rpt: slack at each corner, the clocks, area
 proc stage_summary {stage} {
     puts "$stage, corners $::corners"

@@ -24,6 +24,16 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(
     -pitch $::env(PDN_M5_PITCH) -offset $east_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
     -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+# Add one M6 pair over the lowest rows above the accumulator memories. The M6 strap next below lies over
+# the memories, out of reach of the core's M5 straps, so those rows hung from the strap above alone and
+# dropped 10 mV at the peak workload, against 4 mV elsewhere.
+set memory_top 0
+foreach inst [instances_of $::env(ACCUMULATOR_MACRO)] {
+    set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+}
+set pair_offset [expr {[microns [expr {$memory_top - [$core yMin]}]] + $::env(PDN_MEMORY_ROW_GAP)}]
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+    -pitch $::env(PDN_M6_PITCH) -offset $pair_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -35,26 +35,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend chain_flops [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $flop 0 }]
 }
 
-# Remove the cells that drove a net that nothing reads any more, back to the first net that is still read
-proc remove_dead_drivers {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} return
-            set driver [$iterm getInst]
-        }
-        set inputs [lmap iterm [$driver getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            $iterm getNet
-        }]
-        puts "Removed [$driver getName] ([[$driver getMaster] getName]), which drove only [$net getName]"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        if {[llength $inputs] != 1} return
-        set net [lindex $inputs 0]
-    }
-}
-
 # Drive a scan output from the last flop through a buffer, since its QN already carries the flop's own net.
 # The port gets a net of its own: the constant that held it low may be shared with inner pins. The port's
 # old net keeps the port's name, so its buffer must go, or the netlist shows two drivers on the port.

@@ -44,6 +44,16 @@ dict for {name clock} $memory_clocks {
     puts [format "Clocked %s from %s, %.1f um away" $name [[lindex $best 1] getName] [microns [lindex $best 0]]]
 }
 
+# Restitch the top's chains in clock leaf order, as in the partition
+source flow/scan_order.tcl
+set top_chains {}
+foreach {clock range} [string map {: " "} $::env(TOP_SCAN_CHAINS)] {
+    lassign [split $range -] first last
+    for {set chain $first} {$chain <= $last} {incr chain} { lappend top_chains $chain }
+}
+order_chains_by_leaf $block $top_chains $::env(TOP_SCAN_FIRST_STAGE)
+detailed_placement
+
 # Read the constraints again, so that the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 update_parasitics $::env(TOP_SDC_FUNC) estimate_parasitics -placement

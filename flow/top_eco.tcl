@@ -41,7 +41,7 @@ while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
     unset_dont_use $::env(TOP_HOLD_CELLS)
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
     set_dont_use $::env(TOP_HOLD_CELLS)
     repair_design_both_modes
     guide_west_buffers

@@ -19,7 +19,7 @@ balance_partition_clocks $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_BA
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}$::hold_repair_options
 set_dont_use $::env(TOP_HOLD_CELLS)
 repair_design_both_modes
 guide_west_buffers

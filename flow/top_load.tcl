@@ -35,6 +35,7 @@ source flow/query.tcl
 
 # Read a saved stage with the constraints of one mode. Behind the clock tree the SDC times the ports from
 # the registers' mean clock arrival, which it finds only with ::clock_tree_built set.
+set ::hold_repair_options {}
 proc load_stage {odb sdc {tree_built 0}} {
     read_db $odb
     set ::clock_tree_built $tree_built

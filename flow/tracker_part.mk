@@ -43,6 +43,9 @@ export PDN_M6_OFFSET := 2.0
 export PDN_MACRO_M5_PITCH := 2.16
 export PDN_MACRO_M5_OFFSET := 0.5
 export PDN_MACRO_HALO := 0.5 0.5 0.5 0.5
+# The pair above the accumulator memories starts just past their halo, where the core's M5 straps begin;
+# at 0.6 um the VSS strap touched the halo and was left out
+export PDN_MEMORY_ROW_GAP := 0.8
 
 # Scan
 export SCAN_ENABLE_PORT := scan_en
@@ -103,5 +106,5 @@ $(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(NUM_CORES) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
-signoff-part:
+signoff-part: macro-views handoff-views-tracker_part
 	signoff run -j 4 --record signoff/tracker_part.toml
