@@ -15,18 +15,35 @@ help:
 	@echo "make part: the partition from synthesis to placed database, timing reports and abstract views"
 	@echo "make synthesis floorplan power-grid scan global-place scan-stitch detail-place timing abstract"
 	@echo "make ci-flow check-floorplan test-flow-checks equivalence-part synthesis-top"
+	@echo "make check-mutant-proof: proofs of the partition's mutants that no input reaches"
+
+# Equivalence proofs of the mutants that no input reaches, with controls that must fail
+MUTANT_PROOF_JOBS ?= 3
+
+.PHONY: check-mutant-proof
+check-mutant-proof:
+	python3 checks/mutant_proof/prove.py --jobs $(MUTANT_PROOF_JOBS) --out $(CHECKS_OUT)/mutant_proof
 
 # Reference model
 .PHONY: model
 model:
 	python3 model/test_model.py
 
+# Memory views for power and drop analysis, with the specification's estimates in place of their tables
+MACRO_VIEWS := $(foreach macro,fakeregfile_64x64 fakeram7_64x256 fakeram_256x64,build/macros/$(macro).lib)
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/macro_power_view.py
+	python3 flow/macro_power_view.py $< $@
+
 # Continuous integration
 CI_OUT := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-early ci-top
-ci-signoff:
+ci-signoff: macro-views
 	signoff lock
 	$(MAKE) -j 2 ci-signoff-part ci-signoff-top
 
@@ -39,7 +56,7 @@ ci-signoff-top:
 
 ci-top: part-gds synthesis-top top-detail-place top-timing top-channels test-top-channels
 
-ci-early: part ci-top
+ci-early: part ci-top macro-views
 	signoff run signoff/tracker_part.toml --early $(PART)/7_detail_place.def --out $(CI_OUT)/part_early
 	signoff run signoff/tracker_top.toml --early $(TOP)/6_detail_place.def --out $(CI_OUT)/top_early
 
@@ -61,7 +78,7 @@ ci: model
 
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
-signoff:
+signoff: macro-views
 	status=0; \
 	$(MAKE) part-gds || status=1; \
 	$(MAKE) signoff-part || status=1; \
@@ -95,3 +112,71 @@ ir-pictures: check-ir
 	for level in tracker_part tracker_top; do for net in VDD VSS; do \
 	  cp $(CHECKS_OUT)/ir/$$level.$$net.png doc/images/$$level.ir_$$net.png || exit 1; \
 	done; done
+
+# Hand-off package of both levels, built in order like make signoff, since the top's flow never starts the partition's
+HANDOFF := build/handoff
+HANDOFF_LEVELS := tracker_part tracker_top
+HANDOFF_WRITER := make handoff (make handoff-views copies it into views/)
+HANDOFF_TEXT_VIEWS := .lef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc .v
+HANDOFF_SPEF := _slow.spef _typical.spef _fast.spef
+HANDOFF_COMMITTED := .lef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc .scan.toml
+HANDOFF_SUPPLY_V := 0.7
+IDLE_POWER_REPORTS := $(foreach level,tracker_top u_part0 u_part1 u_part2 u_part3,$(POWER_OUT)/power.idle.$(level).log)
+
+.PHONY: handoff handoff-package handoff-views handoff-views-tracker_part handoff-views-tracker_top
+handoff:
+	$(MAKE) part-gds
+	$(MAKE) synthesis-top
+	$(MAKE) top top-bumps
+	$(MAKE) handoff-package
+
+# Views of one level, the text views with a header naming the target that writes them. Sign-off's rebuilt
+# check compares them with views/, so each level's views are written before its sign-off run.
+handoff-views-tracker_part: $(addprefix build/tracker_part/views/tracker_part,$(HANDOFF_TEXT_VIEWS) $(HANDOFF_SPEF)) \
+    $(PART)/final.v flow/handoff.py checks/scan_chains.py
+	$(call handoff_level_views,tracker_part)
+	python3 checks/scan_chains.py describe --netlist $(PART)/final.v --module tracker_part --chains 8 \
+	    --out $(HANDOFF)/tracker_part/tracker_part.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
+
+handoff-views-tracker_top: $(addprefix build/tracker_top/views/tracker_top,$(HANDOFF_TEXT_VIEWS) $(HANDOFF_SPEF)) \
+    $(TOP)/final.v $(PART)/final.v flow/handoff.py checks/scan_chains.py
+	$(call handoff_level_views,tracker_top)
+	python3 checks/scan_chains.py describe --netlist $(TOP)/final.v --part-netlist $(PART)/final.v --module tracker_top \
+	    --chains 40 --out $(HANDOFF)/tracker_top/tracker_top.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
+
+define handoff_level_views
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	for view in $(HANDOFF_TEXT_VIEWS); do \
+	  python3 flow/handoff.py view build/$(1)/views/$(1)$$view $(HANDOFF)/$(1)/$(1)$$view \
+	      --written-by "$(HANDOFF_WRITER)" > /dev/null || exit 1; \
+	done
+	for view in $(HANDOFF_SPEF); do cp build/$(1)/views/$(1)$$view $(HANDOFF)/$(1)/ || exit 1; done
+endef
+
+handoff-package: handoff-views-tracker_part handoff-views-tracker_top $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv \
+    $(SIGNOFF_PART)/report.json $(SIGNOFF_TOP)/report.json $(IDLE_POWER_REPORTS) flow/handoff.py
+	rm -f $(HANDOFF)/power.csv $(HANDOFF)/SHA256SUMS
+	cp $(PART)/final.gds $(HANDOFF)/tracker_part/tracker_part.gds
+	cp $(TOP)/final.gds $(HANDOFF)/tracker_top/tracker_top.gds
+	cp $(TOP)/bumps.csv $(HANDOFF)/tracker_top/tracker_top.bumps.csv
+	python3 flow/handoff.py power --part-report $(SIGNOFF_PART)/report.json --top-report $(SIGNOFF_TOP)/report.json \
+	    --part-layout $(PART)/final.gds --top-layout $(TOP)/final.gds --idle $(POWER_OUT) \
+	    --supply-v $(HANDOFF_SUPPLY_V) --out $(HANDOFF)/power.csv
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in $(HANDOFF)/SHA256SUMS"
+
+# Sign-off reports and the idle power check's reports, made only where they are missing
+$(SIGNOFF_PART)/report.json:
+	$(MAKE) signoff-part
+
+$(SIGNOFF_TOP)/report.json:
+	$(MAKE) signoff-top
+
+$(IDLE_POWER_REPORTS) &:
+	$(MAKE) check-idle-power
+
+# Copy the freshly built LEF, Liberty, SDC and scan chains of both levels into views/, which sign-off compares
+handoff-views: handoff-views-tracker_part handoff-views-tracker_top
+	for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p views/$$level && cp $(addprefix $(HANDOFF)/$$level/$${level},$(HANDOFF_COMMITTED)) views/$$level/ || exit 1; \
+	done

@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.3]
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
 macro_mw.fakeram7_64x256 = 3.0
+
+# Frozen outline: 54% starting utilization of the synthesized partition at 1.5:1 (specification, "RTL freeze and outlines")
+[[goal]]
+figure = "die_area_um2"
+max = 15024

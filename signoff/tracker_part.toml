@@ -1,11 +1,17 @@
 # Polarization tracker partition
 include = ["signoff/tracker_part.limits.toml", "signoff/coverage.toml"]
 design = "designs/tracker_part.json"
+patience = 4
 
 [files]
 synth = "build/tracker_part/1_synth.v"
 def = "build/tracker_part/final.def"
 gds = "build/tracker_part/final.gds"
+
+# Drop and power at the peak: the workload's sustained acquisition window
+[power]
+from_ns = "sustain_start_ns"
+to_ns = "sustain_end_ns"
 
 [[mode]]
 name = "func"
@@ -15,17 +21,22 @@ sdc = ["constraints/tracker_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/tracker_part.shift.sdc"]
 
+# The memories' views lose their power tables, so that their power is the specification's estimate
+# alone (power.macro_mw in the limits), not that plus the tables of these placeholder views
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/macros/fakeregfile_64x64.lib"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = "build/macros/fakeram7_64x256.lib"
 model = ["tb/macros/fakeram7_64x256.v"]
 
 # History memory of the top, whose RTL runs around the partition in the bench
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/macros/fakeram_256x64.lib"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Stokes reports at the partition's own pins, since the top reads only p12, p13 and the error power
@@ -92,3 +103,20 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Committed hand-off views, equal to the package that make handoff builds (make handoff-views copies them)
+[[rebuilt]]
+committed = "views/tracker_part/*.lef"
+built = "build/handoff/tracker_part/*.lef"
+
+[[rebuilt]]
+committed = "views/tracker_part/*.lib"
+built = "build/handoff/tracker_part/*.lib"
+
+[[rebuilt]]
+committed = "views/tracker_part/*.sdc"
+built = "build/handoff/tracker_part/*.sdc"
+
+[[rebuilt]]
+committed = "views/tracker_part/*.scan.toml"
+built = "build/handoff/tracker_part/*.scan.toml"

@@ -51,3 +51,8 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_obs_interval_cycles"
 max = 6.0
+
+# Frozen outline: the column of four partitions with their channels, the spine and the history memories (specification, "RTL freeze and outlines")
+[[goal]]
+figure = "die_area_um2"
+max = 92055
