@@ -29,6 +29,7 @@ def fail(text):
 
 
 DROP = re.compile(r"^\s*([-+0-9.eE]+) % \(at most [-+0-9.eE]+\)")
+WINDOW = re.compile(r"activity is counted from ([0-9.]+) to ([0-9.]+) ns")
 
 
 def drops(folder):
@@ -43,6 +44,13 @@ def drops(folder):
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
         fail(f"{path} has no ir check (not run: {', '.join(report.get('not_run', [])) or 'none'})")
+    power = report.get("checks", {}).get("power")
+    if not isinstance(power, dict):
+        fail(f"{path} has no power check, so the drop's power is unknown")
+    window = [WINDOW.search(note) for note in power.get("notes", [])]
+    window = [match for match in window if match]
+    if not window:
+        fail(f"{path}: the power check does not count over the sustained window, so its drop is not at the peak")
     found = {}
     for item in check.get("items", []):
         name = item.get("name", "")
@@ -54,7 +62,8 @@ def drops(folder):
         found[name[len("drop/"):]] = float(match.group(1))
     if not found:
         fail(f"{path}: the ir check ({check.get('status')}) gives no drop of any supply net")
-    print(f"{path}: verdict {report.get('verdict')}, ir check {check.get('status')}, "
+    print(f"{path}: verdict {report.get('verdict')}, power from {window[0].group(1)} to {window[0].group(2)} ns, "
+          f"ir check {check.get('status')}, "
           + ", ".join(f"{net} {value:.3f}%" for net, value in sorted(found.items())))
     return found
 

@@ -2,6 +2,7 @@
 # Scan chain tracing and shift bench
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -16,6 +17,13 @@ trace.add_argument("--part-netlist", help="netlist of tracker_part, for a top th
 trace.add_argument("--cells", required=True, help="cell models, to find the modules the netlist needs")
 trace.add_argument("--out", required=True, help="folder for the bench and the chain list")
 trace.add_argument("--period", type=float, default=10.0, help="shift period in ns")
+describe = sub.add_parser("describe", help="write each chain's clock, ports and flops in order")
+describe.add_argument("--netlist", required=True, help="stitched netlist of the level")
+describe.add_argument("--module", required=True)
+describe.add_argument("--chains", type=int, required=True, help="scan_in and scan_out width")
+describe.add_argument("--part-netlist", help="netlist of tracker_part, for a top that places it")
+describe.add_argument("--out", required=True, help="TOML file of the chains")
+describe.add_argument("--written-by", required=True, help="make target named in the file's header")
 judge = sub.add_parser("judge", help="read the bench's log")
 judge.add_argument("--log", required=True)
 judge.add_argument("--chains", type=int, required=True)
@@ -168,7 +176,36 @@ class Chain:
         self.flops = 0
         self.inversions = 0
         self.path = []
+        self.order = []          # flop names from scan_out back to scan_in
+        self.clocks = set()      # ports that clock the flops
         self.problem = None
+
+
+def plain(name):
+    """Return an instance name without the escape of the netlist"""
+    return name.lstrip("\\")
+
+
+def clock_source(module, net):
+    """Follow a clock net back through buffers, inverters and clock gates to the port that drives it"""
+    inputs = {name for direction, name, _ in module.ports if direction == "input"}
+    for _ in range(256):
+        while net in module.aliases:
+            net = module.aliases[net]
+        if net in inputs:
+            return net
+        driver = module.drivers.get(net)
+        if driver is None:
+            return f"undriven net {net}"
+        instance, pin = driver
+        master, pins = module.instances[instance]
+        if pin == "GCLK" and "CLK" in pins:
+            net = pins["CLK"]
+        elif pin == "Y" and "A" in pins:
+            net = pins["A"]
+        else:
+            return f"{instance} ({master})"
+    return f"a loop at {net}"
 
 
 def trace_chain(module, partition_chains, index):
@@ -202,6 +239,8 @@ def trace_chain(module, partition_chains, index):
             chain.flops += 1
             chain.inversions += 1
             chain.path.append(instance)
+            chain.order.append(plain(instance))
+            chain.clocks.add(clock_source(module, pins.get("CLK", "")))
             net = pins.get("SI")
         elif master in partition_chains and pin.startswith("scan_out["):
             inner = partition_chains[master][int(pin[len("scan_out["):-1])]
@@ -211,6 +250,8 @@ def trace_chain(module, partition_chains, index):
             chain.flops += inner.flops
             chain.inversions += inner.inversions
             chain.path.append(f"{instance} ({inner.flops} flops)")
+            chain.order += [f"{plain(instance)}/{flop}" for flop in inner.order]
+            chain.clocks |= {clock_source(module, pins.get(clock, "")) for clock in inner.clocks}
             net = pins.get(f"scan_in[{inner.start}]")
         else:
             chain.problem = f"reaches {instance} ({master}) at pin {pin}"
@@ -261,6 +302,24 @@ for index in range(args.chains):
     if chain.start != index:
         fail(f"{args.module} chain {index} starts at scan_in[{chain.start}]")
     chains.append(chain)
+
+# Describe the chains, scan_in first
+if args.step == "describe":
+    lines = [f"# Scan chains of {args.module}, written by {args.written_by} from {args.netlist}", ""]
+    inputs = {name for direction, name, _ in module.ports if direction == "input"}
+    for index, chain in enumerate(chains):
+        if len(chain.clocks) != 1 or not chain.clocks <= inputs:
+            fail(f"{args.module} chain {index} is clocked by {', '.join(sorted(chain.clocks))}, not by one clock port")
+        lines += ["[[chain]]", f"index = {index}", f"clock = {json.dumps(next(iter(chain.clocks)))}",
+                  f"length = {chain.flops}", f"scan_in = \"scan_in[{index}]\"", f"scan_out = \"scan_out[{index}]\"",
+                  f"inverted = {'true' if chain.inversions % 2 else 'false'}", "flops = ["]
+        lines += [f"    {json.dumps(flop)}," for flop in reversed(chain.order)]
+        lines += ["]", ""]
+        print(f"chain {index}: {chain.flops} flops on {next(iter(chain.clocks))}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines))
+    print(f"wrote {args.out}: {args.chains} chains, {sum(chain.flops for chain in chains)} flops")
+    sys.exit(0)
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)

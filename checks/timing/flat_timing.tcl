@@ -5,16 +5,9 @@ set corner $::env(FLAT_CORNER)
 sta::set_thread_count $::env(CHECK_THREADS)
 
 # Read the cells and macros of the corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_211120.lib.gz
-    }
-}
-foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [file normalize [info script]]] .. cells.tcl]
+read_cell_libraries $platform $corner
+read_memory_libraries $platform
 
 # Link the top with the partition's netlist
 puts "reading $::env(FLAT_PART_NETLIST)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# IR fixture: two levels whose drops add to over the limit
+# IR fixtures: two levels whose drops add to over the limit, and two whose power is not over a window
 
 import json
 import math
@@ -8,8 +8,12 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 SUPPLY = 0.7
 
-for level, vdd, vss in (("tracker_part", 0.9, 0.5), ("tracker_top", 1.7, 0.9)):
-    folder = HERE / level
+WINDOW_NOTE = "activity is counted from 390.1 to 3490.1 ns of the run's 10720.2"
+CASES = (("", "tracker_part", 0.9, 0.5, [WINDOW_NOTE]), ("", "tracker_top", 1.7, 0.9, [WINDOW_NOTE]),
+         ("whole_run", "tracker_part", 0.5, 0.5, []), ("whole_run", "tracker_top", 1.0, 1.0, []))
+
+for case, level, vdd, vss, power_notes in CASES:
+    folder = HERE / case / level
     (folder / "ir").mkdir(parents=True, exist_ok=True)
 
     # Write the sign-off report's ir check
@@ -18,7 +22,8 @@ for level, vdd, vss in (("tracker_part", 0.9, 0.5), ("tracker_top", 1.7, 0.9)):
              for index, (net, value) in enumerate((("VDD", vdd), ("VSS", vss)))]
     report = {"version": "1.6d", "name": level, "top": level, "verdict": "FAIL", "release": False, "not_run": [],
               "figures": {"ir_drop_pct": max(vdd, vss)},
-              "checks": {"ir": {"status": "pass", "seconds": 1.0, "items": items,
+              "checks": {"power": {"status": "pass", "seconds": 1.0, "items": [], "figures": {}, "notes": power_notes},
+                         "ir": {"status": "pass", "seconds": 1.0, "items": items,
                                 "figures": {"ir_drop_pct": {"value": max(vdd, vss)}}, "notes": []}}}
     (folder / "report.json").write_text(json.dumps(report, indent=1) + "\n")
 

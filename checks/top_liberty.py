@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# Top Liberty view against flat timing
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import threading
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+PRINTING = threading.Lock()
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--part-netlist", required=True)
+parser.add_argument("--top-netlist", required=True)
+parser.add_argument("--part-spef", required=True, help="partition SPEF, CORNER stands for the corner's name")
+parser.add_argument("--top-spef", required=True, help="top SPEF, CORNER stands for the corner's name")
+parser.add_argument("--liberty", action="append", required=True, help="CORNER=LIB, the top's view at each corner")
+parser.add_argument("--sdc", required=True, help="functional constraints of the top")
+parser.add_argument("--out", required=True)
+parser.add_argument("--tolerance-ps", type=float, default=0.5, help="rounding allowed to the view's slack")
+parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--sessions", type=int, default=2, help="sessions run side by side")
+parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
+parser.add_argument("--sta", default="sta")
+args = parser.parse_args()
+
+
+def fail(text):
+    print(f"FAIL top liberty: {text}")
+    sys.exit(1)
+
+
+views = {}
+for entry in args.liberty:
+    corner, _, path = entry.partition("=")
+    if not path:
+        fail(f"--liberty {entry} is not CORNER=LIB")
+    views[corner] = path
+
+# Check every input before the first session
+needed = [args.part_netlist, args.top_netlist, args.sdc, *views.values()]
+for corner in views:
+    needed += [args.part_spef.replace("CORNER", corner), args.top_spef.replace("CORNER", corner)]
+missing = [path for path in needed if not Path(path).is_file()]
+if missing:
+    fail(f"missing input {', '.join(missing)}")
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+
+# Wrap the view in a module with the top's ports
+header = Path(args.top_netlist).read_text(errors="replace")
+start = header.find("module tracker_top")
+if start < 0:
+    fail(f"{args.top_netlist} has no module tracker_top")
+body = header[start:header.find("endmodule", start)]
+declarations = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", body, re.M)
+if not declarations:
+    fail(f"no port declarations in tracker_top of {args.top_netlist}")
+names = [name for _, _, name in declarations]
+wrapper = out / "tracker_top_model.v"
+with open(wrapper, "w") as stream:
+    stream.write(f"module tracker_top_model ({', '.join(names)});\n")
+    for direction, width, name in declarations:
+        stream.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
+    stream.write(f"  tracker_top u_model ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+print(f"wrapped the view in {wrapper}: {len(names)} ports")
+
+
+def session(kind, corner):
+    log = out / f"{kind}.{corner}.log"
+    environment = dict(os.environ, LIBERTY_KIND=kind, LIBERTY_CORNER=corner, LIBERTY_SDC=args.sdc,
+                       LIBERTY_VIEW=views[corner], LIBERTY_WRAPPER=str(wrapper),
+                       LIBERTY_PART_NETLIST=args.part_netlist, LIBERTY_TOP_NETLIST=args.top_netlist,
+                       LIBERTY_PART_SPEF=args.part_spef.replace("CORNER", corner),
+                       LIBERTY_TOP_SPEF=args.top_spef.replace("CORNER", corner),
+                       CHECK_THREADS=str(max(1, args.threads // args.sessions)))
+    command = [args.sta, "-no_init", "-no_splash", "-exit", str(HERE / "timing" / "liberty_ports.tcl")]
+    with PRINTING:
+        print(f"running the {kind} top at {corner}, log {log}", flush=True)
+    with open(log, "w") as stream:
+        try:
+            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return kind, corner, None, f"timed out after {args.timeout} s"
+    lines = Path(log).read_text(errors="replace").splitlines()
+    if status != 0 or not any(line.startswith("LIBERTY DONE") for line in lines):
+        errors = [line for line in lines if "rror" in line][:3]
+        return kind, corner, None, f"ended with status {status}: {'; '.join(errors) or 'see ' + str(log)}"
+    slacks = {}
+    for line in lines:
+        if not line.startswith("PORT "):
+            continue
+        words = line.split()
+        if len(words) != 4:
+            return kind, corner, None, f"cannot read {line!r} in {log}"
+        slacks[words[1]] = (words[2], None if words[3] == "none" else float(words[3]))
+    return kind, corner, slacks, str(log)
+
+
+jobs = [(kind, corner) for corner in views for kind in ("flat", "model")]
+with ThreadPoolExecutor(max_workers=args.sessions) as pool:
+    finished = list(pool.map(lambda job: session(*job), jobs))
+problems = [f"{kind}/{corner}: {text}" for kind, corner, slacks, text in finished if slacks is None]
+if problems:
+    for problem in problems:
+        print(f"error: {problem}")
+    fail(f"{len(problems)} of {len(jobs)} sessions gave no result")
+found = {(kind, corner): slacks for kind, corner, slacks, _ in finished}
+
+# Compare each port: the view's setup slack must not exceed the flat one
+print(f"{'corner':6s} {'ports':>6s} {'unconstrained':>13s} {'tightest margin':>16s}  port (flat minus view, ps)")
+faults = []
+for corner in views:
+    flat, model = found[("flat", corner)], found[("model", corner)]
+    rows, unconstrained, tightest = [], 0, None
+    for port, (direction, flat_slack) in sorted(flat.items()):
+        if flat_slack is None:
+            unconstrained += 1
+            continue
+        model_slack = model.get(port, (direction, None))[1]
+        if model_slack is None:
+            faults.append(f"{corner} {port}: the view has no arc, flat slack {flat_slack:.1f} ps")
+            rows.append(f"{port},{direction},{flat_slack:.2f},,")
+            continue
+        margin = flat_slack - model_slack
+        rows.append(f"{port},{direction},{flat_slack:.2f},{model_slack:.2f},{margin:.2f}")
+        if tightest is None or margin < tightest[0]:
+            tightest = (margin, port)
+        if margin < -args.tolerance_ps:
+            faults.append(f"{corner} {port}: the view's slack {model_slack:.1f} ps is above the flat {flat_slack:.1f} ps")
+    extra = sorted(port for port, (_, slack) in model.items() if slack is not None and flat.get(port, ("", None))[1] is None)
+    if extra:
+        print(f"note: {corner}: the view times {len(extra)} ports that the flat run leaves unconstrained, first {extra[0]}")
+    (out / f"ports.{corner}.csv").write_text("port,direction,flat_slack_ps,view_slack_ps,margin_ps\n" + "\n".join(rows) + "\n")
+    if tightest is None:
+        fail(f"{corner}: the flat run constrains no port")
+    print(f"{corner:6s} {len(rows):6d} {unconstrained:13d} {tightest[0]:16.2f}  {tightest[1]}")
+
+if faults:
+    for fault in faults[:10]:
+        print(f"error: {fault}")
+    fail(f"{len(faults)} port arcs of the view are faster than the flat run (tolerance {args.tolerance_ps:g} ps)")
+print(f"PASS top liberty: no port arc of the view is faster than the flat run at {', '.join(views)} "
+      f"(tolerance {args.tolerance_ps:g} ps)")
