@@ -14,14 +14,15 @@ SIGNOFF_TOP ?= build/signoff/tracker_top
 PART_FINAL ?= $(SIGNOFF_PART)/layout/final.v
 TOP_FINAL ?= $(SIGNOFF_TOP)/layout/final.v
 PART_SPEF ?= $(SIGNOFF_PART)/parasitics/CORNER.spef
+PART_VIEWS ?= build/tracker_part/views
 TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
 
 .PHONY: check-own check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing \
-    flat-estimates test-own-checks scan-fixture
+    check-top-liberty flat-estimates test-own-checks scan-fixture
 
 check-own:
 	@failed=""; \
-	for check in check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing; do \
+	for check in check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing check-top-liberty; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-own:$$failed"; exit 1; fi; \
@@ -104,6 +105,18 @@ check-flat-timing:
 	    --corners "$(FLAT_CORNERS)" --clocks $(FLAT_CLOCKS) --out $(CHECKS_OUT)/timing --threads $(CHECK_THREADS) \
 	    --timeout $(CHECK_TIMEOUT)
 
+# The top's Liberty view against its flat timing, port by port, at the slow and fast corners
+TOP_LIBERTY ?= build/tracker_top/views/tracker_top_CORNER.lib
+TOP_LIBERTY_CORNERS ?= SS=slow FF=fast
+TOP_LIBERTY_SDC ?= constraints/tracker_top.func.sdc
+corner_view = $(word 1,$(subst =, ,$(1)))=$(subst CORNER,$(word 2,$(subst =, ,$(1))),$(2))
+
+check-top-liberty:
+	PLATFORM_DIR=$(ASAP7) python3 checks/top_liberty.py --part-netlist $(PART_FINAL) --top-netlist $(TOP_FINAL) \
+	    --part-spef $(PART_SPEF) --top-spef $(TOP_SPEF) --sdc $(TOP_LIBERTY_SDC) \
+	    $(foreach pair,$(TOP_LIBERTY_CORNERS),--liberty $(call corner_view,$(pair),$(TOP_LIBERTY))) \
+	    --out $(CHECKS_OUT)/liberty --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
 # Placement estimates of both levels' parasitics, for flat timing before routing
 PART_PLACED_DEF ?= build/tracker_part/7_detail_place.def
 TOP_PLACED_DEF ?= build/tracker_top/6_detail_place.def
@@ -125,10 +138,16 @@ flat-estimates:
 POWER_OUT = $(CHECKS_OUT)/power
 POWER_CORNER ?= TT
 POWER_PART_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib $(ASAP7)/lib/NLDM/fakeram7_64x256.lib
-POWER_TOP_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib build/tracker_part/views/tracker_part_typical.lib
+POWER_TOP_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/tracker_part_typical.lib
+POWER_PART_LEFS = $(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeram7_64x256.lef
+POWER_TOP_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(PART_VIEWS)/tracker_part.lef
 POWER_BENCH = tb/tb_tracker_pkg.sv tb/tb_top.sv checks/power/power_window.sv
 # The bench's test sequence is one large coroutine, which builds in minutes only without optimization
-POWER_VERILATOR = $(VERILATOR) --binary --timing --trace-saif -j $(CHECK_THREADS) --timescale 1ns/1ps \
+# Every net of the netlists is traced, those that synthesis named with a leading underscore included
+# Poppy builds the workload on the netlists: Verilator 5.046 stops with an internal fault (V3Localize) on
+# the top's netlist with its clock gates of the idle power work, with or without -fno-localize
+POWER_SIM ?= poppy verilate
+POWER_VERILATOR = $(POWER_SIM) --binary --timing --trace-saif --trace-underscore -j $(CHECK_THREADS) --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # The top as its final netlist, or as RTL around the partition's netlist (POWER_TOP=rtl)
@@ -137,24 +156,33 @@ POWER_TOP_RTL = $(addprefix rtl/,clock_gate.v sync_2ff.v reset_sync.v sram_hist.
     top_collector.v top_rotation.v top_broadcast.v top_history.v tracker_top.v)
 POWER_TOP_SOURCES = $(if $(filter rtl,$(POWER_TOP)),-Irtl $(POWER_TOP_RTL),$(TOP_FINAL))
 
-$(POWER_OUT)/obj/workload: $(CHECKS_OUT)/cells/cells.v $(PART_FINAL) $(filter-out -Irtl,$(POWER_TOP_SOURCES)) $(POWER_BENCH)
+# The partition as its final netlist, or as RTL inside the top's netlist (POWER_PART=rtl)
+POWER_PART ?= netlist
+POWER_PART_RTL = $(addprefix rtl/,clock_gate.v accumulator_regfile.v tap_memory.v error_unit.v gradient_lane.v \
+    tap_updater.v stokes_accumulator.v tracker_part.v)
+POWER_PART_SOURCES = $(if $(filter rtl,$(POWER_PART)),-Irtl $(POWER_PART_RTL),$(PART_FINAL))
+
+$(POWER_OUT)/obj/workload: $(CHECKS_OUT)/cells/cells.v $(filter-out -Irtl,$(POWER_PART_SOURCES) $(POWER_TOP_SOURCES)) \
+    $(POWER_BENCH) checks/power/trace.vlt
 	@mkdir -p $(POWER_OUT)
 	# Stub the physical-only cells, where the netlists still hold any (grep ends 1 on none, 2 on an error)
-	{ grep -ohE "^\s*(TAPCELL|FILLER|DECAP)\w*" $(PART_FINAL) $(filter %.v,$(POWER_TOP_SOURCES)) || [ $$? -eq 1 ]; } \
+	{ grep -ohE "^\s*(TAPCELL|FILLER|DECAP)\w*" $(filter %.v,$(POWER_PART_SOURCES) $(POWER_TOP_SOURCES)) || [ $$? -eq 1 ]; } \
 	    | sort -u | awk '{ print "module " $$1 ";\nendmodule" }' > $(POWER_OUT)/stubs.v
-	@echo "Building the workload on the netlists in $(POWER_OUT), top as $(POWER_TOP)"
+	@echo "Building the workload on the netlists in $(POWER_OUT), top as $(POWER_TOP), partition as $(POWER_PART)"
 	timeout $(CHECK_TIMEOUT) $(POWER_VERILATOR) $(addprefix -v ,$(CHECKS_OUT)/cells/cells.v $(POWER_OUT)/stubs.v $(SCAN_MODELS)) \
-	    $(PART_FINAL) $(POWER_TOP_SOURCES) $(POWER_BENCH) --Mdir $(POWER_OUT)/obj -o workload \
+	    $(POWER_PART_SOURCES) $(POWER_TOP_SOURCES) $(POWER_BENCH) checks/power/trace.vlt --Mdir $(POWER_OUT)/obj -o workload \
 	    > $(POWER_OUT)/build.log 2>&1 || (tail -20 $(POWER_OUT)/build.log; exit 1)
 
 POWER_ARGS = --part-netlist $(PART_FINAL) --top-netlist $(TOP_FINAL) \
     --part-spef $(subst CORNER,$(POWER_CORNER),$(PART_SPEF)) --top-spef $(subst CORNER,$(POWER_CORNER),$(TOP_SPEF)) \
     --part-sdc constraints/tracker_part.func.sdc --top-sdc constraints/tracker_top.func.sdc \
-    --part-libs "$(POWER_PART_LIBS)" --top-libs "$(POWER_TOP_LIBS)" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+    --part-libs "$(POWER_PART_LIBS)" --top-libs "$(POWER_TOP_LIBS)" --part-lefs "$(POWER_PART_LEFS)" \
+    --top-lefs "$(POWER_TOP_LEFS)" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 check-idle-power: $(POWER_OUT)/obj/workload
 	PLATFORM_DIR=$(ASAP7) python3 checks/idle_power.py --sim $(POWER_OUT)/obj/workload --out $(POWER_OUT) $(POWER_ARGS) \
-	    $(if $(filter rtl,$(POWER_TOP)),--partitions-only)
+	    --signoff-part $(SIGNOFF_PART)/report.json --signoff-top $(SIGNOFF_TOP)/report.json \
+	    $(if $(filter rtl,$(POWER_TOP)),--partitions-only) $(if $(filter rtl,$(POWER_PART)),--top-only)
 
 # Each check on its bad input: it must fail, with its own verdict line
 TEST_OUT = $(CHECKS_OUT)/test
@@ -177,12 +205,20 @@ test-own-checks: $(CHECKS_OUT)/cells/cells.v
 	@echo "IR drop on reports whose drops add to over the limit"
 	@$(call expect_fail,python3 checks/ir_drop.py --part tests/checks/ir/tracker_part --top tests/checks/ir/tracker_top \
 	    --maps $(TEST_OUT)/ir,ir,^FAIL ir: worst rail)
+	@echo "IR drop on reports whose power is the whole run's average"
+	@$(call expect_fail,python3 checks/ir_drop.py --part tests/checks/ir/whole_run/tracker_part \
+	    --top tests/checks/ir/whole_run/tracker_top --maps $(TEST_OUT)/ir_whole,ir_whole,^FAIL ir: .*not at the peak)
 	@echo "idle power with the sustained activity as the idle one"
 	@$(call expect_fail,PLATFORM_DIR=$(ASAP7) python3 checks/idle_power.py --out $(TEST_OUT)/power $(POWER_ARGS) \
 	    --sustain-activity $(POWER_OUT)/sustain.saif --idle-activity $(POWER_OUT)/sustain.saif,idle_power,^FAIL idle power: idle standard-cell power)
 	@echo "flat timing with the core period cut to 500 ps"
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
 	    FLAT_MODES=func=tests/checks/timing/tracker_top.func.short.sdc FLAT_CORNERS=SS,flat_timing,^FAIL flat timing: worst slack)
+	@echo "top Liberty view with its output arcs 100 ps faster"
+	@python3 tests/checks/liberty/faster.py $(subst CORNER,slow,$(TOP_LIBERTY)) $(TEST_OUT)/tracker_top_slow.faster.lib
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-top-liberty CHECKS_OUT=$(TEST_OUT) \
+	    TOP_LIBERTY=$(TEST_OUT)/tracker_top_CORNER.faster.lib TOP_LIBERTY_CORNERS=SS=slow,top_liberty,^SS +[0-9]+ +[0-9]+ +-1[0-9][0-9]\.)
+	@grep -E "^FAIL top liberty: .* faster than the flat run" $(TEST_OUT)/top_liberty.log
 	@echo "PASS test-own-checks: every check failed on its bad input"
 
 # The scan testbench on the fixture with a flop that never sees scan_en

@@ -13,17 +13,17 @@ export NETLIST := $(PART)/1_synth.v
 export SDC_FILE := constraints/tracker_part.func.sdc
 SDC_SHIFT := constraints/tracker_part.shift.sdc
 SDC_SHARED := constraints/tracker_common.sdc
-FLOW_COMMON := flow/load.tcl flow/query.tcl
+FLOW_COMMON := flow/load.tcl flow/query.tcl $(wildcard tools/hooks/part_repair.tcl)
 
 # The settings each stage reads
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN ACCUMULATOR_MACRO TAP_MACRO \
     MACRO_CHANNEL MACRO_ROW_GAP MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH WEST_PINS EAST_PINS MIDDLE_PINS \
     MIDDLE_PIN_SPAN PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL TAP_CELL_NAME TAP_DISTANCE MEMORIES PLACE_SITE
-POWER_GRID_SETTINGS := $(filter PDN_%,$(.VARIABLES)) MEMORIES
+POWER_GRID_SETTINGS := $(filter PDN_%,$(.VARIABLES)) MEMORIES ACCUMULATOR_MACRO
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_CHAINS
 PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE_CELLS
 CLOCK_TREE_SETTINGS := ROUTE_CORNERS ROOT_CLOCK_GATE CLOCK_PORT ROOT_CLOCK_GATE_GAP CTS_WIRE_LAYER CTS_BUFFER \
-    CTS_MAX_SKEW HOLD_MARGIN MEMORIES $(PLACE_SETTINGS)
+    CTS_MAX_SKEW MEMORIES SCAN_CHAINS $(PLACE_SETTINGS)
 ROUTE_SETTINGS := ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS HOLD_MARGIN \
     ROUTING_LAYER_ADJUSTMENTS DETAIL_ROUTE_TIME_LIMIT
 FINISH_SETTINGS := ROUTE_CORNERS FILL_CELLS
@@ -159,7 +159,7 @@ $(EARLY_VIEWS)/$(DESIGN)_fast.lib: $(PART)/7_detail_place.odb flow/abstract.tcl 
 
 # Clock tree, with timing and hold repair
 $(PART)/8_clock_tree.inputs: $(PART)/7_detail_place.odb FORCE
-	@$(STAMP) $@ $(call settings,$(CLOCK_TREE_SETTINGS)) -- $< flow/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+	@$(STAMP) $@ $(call settings,$(CLOCK_TREE_SETTINGS)) -- $< flow/clock_tree.tcl flow/scan_order.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
 
 $(PART)/8_clock_tree.odb: $(PART)/8_clock_tree.inputs
 	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/8_clock_tree.log flow/clock_tree.tcl > /dev/null
@@ -203,7 +203,7 @@ VIEWS := $(PART)/views
 VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) CORNER=$(1) \
     $(LAYPNR) -log $(PART)/logs/13_views.$(1).log flow/abstract.tcl > /dev/null
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib \
-    $(VIEWS)/$(DESIGN).v
+    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,SS)
@@ -217,6 +217,15 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) 
 $(VIEWS)/$(DESIGN).v: $(PART)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Constraints of each mode as laypnr resolves them on the final database, driving cells included
+MODE_VIEW = MODE_LEVEL=part MODE_SDC=$(2) MODE_OUT=$@ $(LAYPNR) -log $(PART)/logs/13_sdc.$(1).log flow/mode_sdc.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN).func.sdc: $(PART)/12_final.odb flow/mode_sdc.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+	$(call MODE_VIEW,func,$(SDC_FILE))
+
+$(VIEWS)/$(DESIGN).shift.sdc: $(PART)/12_final.odb flow/mode_sdc.tcl $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_SHARED)
+	$(call MODE_VIEW,shift,$(SDC_SHIFT))
 
 # Equivalence of the last netlist of the flow with the RTL. eqcheck refuses symbolic links and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.

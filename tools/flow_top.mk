@@ -20,7 +20,7 @@ TOP_PLACE_SETTINGS := TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_PLACE_DENS
     TOP_WEST_PREFIXES
 TOP_SCAN_SETTINGS := TOP_SCAN_CHAINS TOP_SCAN_FIRST_STAGE TOP_SCAN_ENABLE_FANOUT
 TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER TOP_CTS_MAX_SKEW \
-    TOP_SETUP_MARGIN TOP_MEMORY TOP_PARTITION TOP_WEST_PREFIXES
+    TOP_SETUP_MARGIN TOP_MEMORY TOP_PARTITION TOP_WEST_PREFIXES TOP_SCAN_CHAINS TOP_SCAN_FIRST_STAGE
 TOP_ROUTE_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_ROUTING_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS \
     TOP_CTS_BUFFER TOP_PARTITION_CLOCK_PIN TOP_PARTITION_INSERTION TOP_PARTITION_BALANCE_STEP \
     TOP_PARTITION TOP_WEST_PREFIXES
@@ -48,7 +48,8 @@ top-eco: $(TOP)/10_eco.odb
 top-finish: $(TOP)/11_final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP)/views/$(TOP_DESIGN).gds $(TOP)/views/$(TOP_DESIGN).v \
-    $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/$(TOP_DESIGN)_$(corner).lib)
+    $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
+    $(foreach mode,func shift,$(TOP)/views/$(TOP_DESIGN).$(mode).sdc)
 top: top-gds top-views
 
 # Floorplan and pins. The netlist and the partition's views are made by other rules: they are hashed into
@@ -130,7 +131,7 @@ TOP_TREE_RUN = $(call top_env,$(1)) TOP_CORNERS='$(TOP_TREE_CORNERS)' $(TOP_LAYP
     > /dev/null; status=$$?; grep -E "^(STAGE|ECO|CLOCK|Clocked)" $(TOP)/logs/$(2).log; exit $$status
 
 $(TOP)/7_cts.inputs: $(TOP)/6_detail_place.odb FORCE
-	@$(STAMP) $@ $(call settings,$(TOP_CTS_SETTINGS)) -- $< flow/top_cts.tcl $(TOP_COMMON) \
+	@$(STAMP) $@ $(call settings,$(TOP_CTS_SETTINGS)) -- $< flow/top_cts.tcl flow/scan_order.tcl $(TOP_COMMON) \
 	    $(TOP_PART_LIBS) $(TOP_SDC_FUNC) $(SDC_SHARED)
 
 $(TOP)/7_cts.odb: $(TOP)/7_cts.inputs
@@ -202,6 +203,12 @@ $(TOP)/views/$(TOP_DESIGN)_%.lib: $(TOP)/11_final.odb flow/top_views.tcl $(TOP_C
 	mkdir -p $(TOP)/views
 	TOP_VIEWS=$(TOP)/views TOP_CORNERS=$* $(TOP_LAYPNR) -log $(TOP)/logs/12_views.$*.log flow/top_views.tcl > /dev/null
 
+# Constraints of each mode as laypnr resolves them on the final database, driving cells included
+$(TOP)/views/$(TOP_DESIGN).%.sdc: $(TOP)/11_final.odb flow/mode_sdc.tcl $(TOP_COMMON) constraints/tracker_top.%.sdc $(SDC_SHARED)
+	mkdir -p $(TOP)/views
+	MODE_LEVEL=top MODE_SDC=constraints/tracker_top.$*.sdc MODE_OUT=$@ \
+	    $(TOP_LAYPNR) -log $(TOP)/logs/12_sdc.$*.log flow/mode_sdc.tcl > /dev/null
+
 # Whole sign-off of the top, into build/signoff/tracker_top
-signoff-top: top
+signoff-top: top macro-views handoff-views-tracker_top
 	signoff run -j 5 --record signoff/tracker_top.toml
