@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by engineers who had no part in it and who were given only the requirements and the plan. Each finding below was shown with a concrete failing case and has been fixed in the specification. A second reading of the plan added findings S1 to S5. The last column names the test, run or check that covers each finding, as it stands in the repository.
+The architecture plan was reviewed before design work by engineers who had no part in it and who were given only the requirements and the plan. Each finding below was shown with a concrete failing case and has been fixed in the specification. A second reading of the plan added findings S1 to S5, and a reading of the first full pass added C1 to C6. The last column names the test, run or check that covers each finding, as it stands in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,33 @@ The architecture plan was reviewed before design work by engineers who had no pa
      - high
      - At L = 9 each lane word has two master words of its own (five and four taps), 32 of the 64 words.
      - tests/lanes at LANES 9 (test=min_block). Model test master_word_layout.
+   * - C1
+     - Sign-off's power averaged the whole workload run, start-up, drain, the idle window and the history sweep included, so the drops of 0.73% and 1.20% were below the peak's, and the factor of 1.25 was spent on that difference.
+     - high
+     - Power and drop are taken over the workload's sustained window (specification, "Floorplan, power and budgets"), the memories count at the specification's estimates, one M6 pair lies over the rows above the accumulator memories and the memory clock buffers stand on M5 straps. The drop check fails on a level whose power is not over the window.
+     - Runs "Drop at the peak and hold repair" and "Release 1.0" (whole runs of both levels at the peak). The drop check's whole-run fixture.
+   * - C2
+     - The idle check put a partition's sustained standard-cell power at 27.5 mW, sign-off's power check at 7.6 mW, so the idle share was no measurement.
+     - high
+     - The check traced no net whose name begins with an underscore, so the timer propagated most activity. It now sets every pin from the simulation and reports with the same corner, parasitics and port settings as sign-off, and fails more than 5% away from sign-off's figure over the same window.
+     - Run "Idle power of the top's own cells" (16.230 mW against sign-off's 16.277 mW). The idle check in the release run.
+   * - C3
+     - With observations stopped and taps held, the top's own cells drew 92% of their sustained power.
+     - medium
+     - 18 more clock gates in the top's RTL (21 in all) for registers that load once a round or on a register access (the Jones copies, the collector's inputs and decode, the shadow fields, the fetched history entry, and the hclk registers).
+     - Run "Idle power of the top's own cells" (breakdown by group). The idle check in the release run.
+   * - C4
+     - The partition's all-module mutant bar: 24 of 30 against 26, six survivors that no input reaches, undecided by the sign-off command's proof.
+     - medium
+     - None in the design or the draw. Patience does not scale the command's proof (20 s of CPU, 8 frames). The project's own unbounded proof shows all six equivalent at the partition's ports and fails on mutants that change an output. The item stays open as a tool row.
+     - `make check-mutant-proof` (checks' README, "Mutant proofs"). The open item tracker_part:mutants:all.
+   * - C5
+     - Hold repair added 4,610 buffers to the partition (3,596 counted at the first reading), mostly on input ports and scan links.
+     - medium
+     - Scan chains restitched leaf by leaf after the tree, hold repair first on the global routes, and no padding of ends that already meet the margin. The input ports' class stays, because its registers are clocked after the mean arrival behind their gates and the neighbour gives no minimum delay.
+     - Run "Drop at the peak and hold repair" (4,610 to 2,953 in the partition, 3,532 to 578 at the top).
+   * - C6
+     - At a release an extra bench does not count and nothing may be open, and the record of figures had never been compared.
+     - medium
+     - The release runs of both levels are recorded with their verdicts, and the whole runs record their figures in runs/signoff.csv.
+     - Run "Release 1.0".

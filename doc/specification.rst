@@ -177,7 +177,9 @@ History capture writes the two single-port 256x64 rings, capture first and a rea
 Clock gating
 ------------
 
-Each partition has one root clock gate beside its clock pin. Its enable comes from a register on the ungated trunk, set one cycle ahead from `obs_valid`, the pipeline occupancy, a pending close or update, a Stokes report, `jones_valid` and the registered reset, and reset to 1. Leaf gates under it cover the window registers, each lane, the updater and the Stokes accumulator. Registers that first capture a valid-only input (`jones_valid`, the collector's inputs, the history inputs) are on the ungated trunk or behind a leaf gate enabled directly by that valid. Every gate is an ICGx1_ASAP7_75t_R behind a wrapper with its test enable on `scan_en`. The top gates the tracker, the collector and the history capture the same way.
+Each partition has one root clock gate beside its clock pin. Its enable comes from a register on the ungated trunk, set one cycle ahead from `obs_valid`, the pipeline occupancy, a pending close or update, a Stokes report, `jones_valid` and the registered reset, and reset to 1. Leaf gates under it cover the window registers, each lane, the updater and the Stokes accumulator. Registers that first capture a valid-only input (`jones_valid`, the collector's inputs, the history inputs) are on the ungated trunk or behind a leaf gate enabled directly by that valid. Every gate is an ICGx1_ASAP7_75t_R behind a wrapper with its test enable on `scan_en`.
+
+At the top, every data register that does not load each cycle is behind a gate. The tracker, the collector's store and the history capture have gates enabled a cycle ahead from a register reset to 1, and so has each partition's copy of the Jones matrix in the broadcast, enabled from `update_next`. Each partition's collector input registers are behind a gate enabled directly by that partition's `stokes_valid`, and the collector's decode registers behind one enabled by any `stokes_valid` or the collector's registered enable. The configuration shadow's fields are behind gates enabled in reset and while the synchronized request differs from the acknowledge, and the history's fetched entry behind one enabled by its busy register. On `hclk`, the register file, the configuration bundle and the fetched history entry are gated in their write, send and fetch phases. What stays on the ungated clocks is control: the reset and synchronizer registers, the valid pipelines, the gate enables, and the state, toggles and counters of the handshakes.
 
 Floorplan, power and budgets
 ----------------------------
@@ -186,7 +188,11 @@ Inside the partition the data flows west to east. The observation and tap pins a
 
 The four partitions stand in a column at the west edge of the top, `u_part0` and `u_part2` R0, `u_part1` and `u_part3` MX. The channels between them are 10.80, 9.72 and 10.80 um: the partition's height is an even number of rows, so both orientations share rail order, and each copy is put on the row and M4 track grid, which moves the MX copies by one row pitch. The limit is 12 um. The spine east of the column holds the top logic, with each partition's boundary registers beside it, and the history memories stand on the east edge, R0, pins facing west.
 
-The static drop limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the simulated workload. The drops of the two levels add, so the partition takes 0.8% and the top 1.6%, each per rail at the workload's power. The partition's grid has M5 straps of 0.12 um at a 10.8 um pitch and M6 straps of 0.288 um at 6.48 um, the coarsest pair that meets 0.8% at an estimated 50 mW (the next coarser step gives 1.0%). The top adds M7 straps of 0.544 um with a VDD and VSS pair every 5 um over the partitions' M6 pins and M8 and M9 meshes of 1.8 um straps with a VDD and VSS pair every 6 um, fed only at flip-chip bumps on a 50 um pitch, VDD and VSS alternating. The flow's README files give the full derivations.
+The static drop limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the peak. The drops of the two levels add, so the partition takes 0.8% and the top 1.6%, each per rail at the peak's power. The peak is the sustained window of the testbench's workload run, from `sustain_start_ns` to `sustain_end_ns` as the run prints them (390 to 3,490 ns). In that window every partition has taken at least 40 observations and takes one every 6 cycles, and rotation tracking and history capture are on (CTRL = 0x3). Each subcarrier sees about 220 random observations in the whole run, well inside the 1,024 of ACQ_LEN at its reset value, so all 16 stay in acquisition (constant-modulus error) with every tap far from convergence. Sign-off's power check takes its activity over that window alone, not over the whole run with its start-up, drain, idle window and history sweep, which gave about half the power.
+
+The memories count at the estimates of the requirements, at clk_core: 1 mW for each 64x64 register file, 3 mW for the 64x256 and 1.5 mW for each 256x64, so 9 mW a partition. The placeholder views of these memories also carry power tables (5.2 mW for each register file at the peak), which sign-off would add to the estimates. The first full pass counted both, averaged over the whole run: 26.7 mW of the partition's 34.3 mW went to its memories, against the estimates' 9 mW. Power and drop analysis therefore read copies of the views without their power tables (`make macro-views`), so that each memory draws the estimate alone.
+
+The partition's grid has M5 straps of 0.12 um at a 10.8 um pitch and M6 straps of 0.288 um at 6.48 um, chosen as the coarsest pair that met 0.8% at an estimated 50 mW. One more M6 pair lies over the lowest rows above the accumulator memories, because the regular M6 strap below those rows lies over the memories, out of reach of the core's M5 straps, and the memory clock buffers stand on the core's M5 straps. The top adds M7 straps of 0.544 um with a VDD and VSS pair every 5 um over the partitions' M6 pins and M8 and M9 meshes of 1.8 um straps with a VDD and VSS pair every 6 um, fed only at flip-chip bumps on a 50 um pitch, VDD and VSS alternating. The flow's README files give the full derivations, and the README's target table gives the drops at the peak.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +217,142 @@ The static drop limit is 3% of the supply at 1.25 times the peak workload's powe
      - Adjacent blocks in shift.
 
 Every budget counts from the mean clock arrival at the registers of its level. The top's tree therefore drives each partition's clock pin early by that partition's insertion delay, as its Liberty view gives it. A partition's scan inputs also hold against an arrival 25 ps before its mean, because at the fast corner the top's registers run ahead of the partition's. In functional mode `scan_en` is held at 0, because it only changes with the clocks stopped, and shift mode times it.
+
+Planned size
+------------
+
+The architecture plan estimated about 25,000 standard cells a partition and about 116,000 for the whole tracker. Trial synthesis at `LANES` = 6 corrected the plan to about 35,000 cells a partition and 38,000 at the top, about 177,000 in all, 53% above the first estimate. `LANES` = 4 is the only lane count near the first estimate, and it takes 9 cycles per observation against the goal of 6.0, so `LANES` = 6 is kept. Nothing was added to the function or cut from it to move the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Corrected plan
+     - Synthesized
+   * - `tracker_part`
+     - 25,000
+     - 35,000
+     - 34,710
+   * - `tracker_top`, without its partitions
+     - about 16,000
+     - 38,000
+     - 38,387
+   * - Whole tracker
+     - about 116,000
+     - about 177,000
+     - 177,227
+
+The synthesized counts are the standard cells of the netlists that the whole sign-off runs of commit 905c732 read, memories left out. The size check of sign-off keeps its locked planned sizes of 50,000 cells for the partition and 32,000 for the top, and allows 1.5 times each. In those runs it counted 34,700 of 75,000 and 38,327 of 48,000 cells, buffers and ties aside. Note that the top's corrected plan is above its locked planned size, and inside 1.5 times it.
+
+The cells are counted by module in a hierarchical synthesis of the same RTL with the flow's synthesis script and settings, every module kept and the logic optimized across module borders. Its totals, 34,710 and 38,387 cells, and its areas equal those of the flow's flat netlists, so the table below shows where the flow's cells go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Registers
+   * - `tracker_part`
+     - Input holding register, two window buffers and the partition's control
+     - 2,976
+     - 1,359
+   * -
+     - Six gradient lanes, with their register-file ports and clock gates (1,367 to 1,388 cells each)
+     - 8,261
+     - 1,344
+   * -
+     - Tap updater, with the master memory's ports
+     - 10,659
+     - 1,803
+   * -
+     - Stokes accumulator
+     - 8,554
+     - 891
+   * -
+     - Error unit
+     - 4,252
+     - 484
+   * -
+     - Root and trunk clock gates
+     - 8
+     - 0
+   * - `tracker_top`
+     - Rotation tracker, eight arithmetic stages and the Jones register
+     - 19,709
+     - 1,630
+   * -
+     - Stokes collector, with the store of 16 reports of three 32-bit sums (1,536 registers) and the round's copy of the error powers (512)
+     - 13,103
+     - 2,889
+   * -
+     - Broadcast registers
+     - 1,183
+     - 516
+   * -
+     - AHB-Lite slave and registers
+     - 1,123
+     - 385
+   * -
+     - Configuration shadow
+     - 1,065
+     - 469
+   * -
+     - History capture
+     - 643
+     - 111
+   * -
+     - Reset synchronizers and stretch
+     - 24
+     - 16
+   * -
+     - Port gates and buffers
+     - 1,537
+     - 0
+
+In the partition, 906 of the 1,359 registers in the first row are the 330-bit holding register and the two 288-bit window buffers. At the top, the rotation tracker and the collector take 85% of the cells.
+
+Later work: a time-shared rotation tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage of the rotation tracker works in one cycle of a round. At `LANES` = 6 a round closes at most once every 36 cycles, because the subcarrier that closed the last round must finish another block of at least six observations, one every six cycles. Only a change of SC_ENABLE can close a round sooner. So in any cycle at most one stage is busy, and the four multiplier stages (cycles 4, 7, 9 and 11 of the loop) could share one multiplier array, each still taking one cycle, which keeps the loop at 14 cycles. Counting each combinational cell with the register stage that it feeds, in the hierarchical synthesis above, these stages hold the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Products
+     - Cells
+     - Registers
+     - Combinational cells
+   * - 4
+     - 8 of 18 x 9 bits (sums times q(n))
+     - 3,136
+     - 201
+     - 2,935
+   * - 7
+     - 16 of 16 x 9 bits (delta times a and b)
+     - 5,324
+     - 400
+     - 4,924
+   * - 9
+     - 4 squares of 19 bits
+     - 2,234
+     - 220
+     - 2,014
+   * - 11
+     - 12 of 19 x 9 bits (a1 and b1 times k)
+     - 4,872
+     - 304
+     - 4,568
+   * - Total
+     -
+     - 15,566
+     - 1,125
+     - 14,441
+
+An array of sixteen 19 x 9-bit products serves all four stages, since a 19-bit square splits into three such products as cycle 11 already does. Scaled from cycle 7's array by 19/16, it takes about 4,924 x 19/16 = 5,850 cells. Its operands, 16 x (19 + 9) = 448 bits from four sources, need multiplexers of about two cells a bit, about 900 cells. The stage registers and adders stay. The estimate of the recovered area is therefore 14,441 - 5,850 - 900 = about 7,700 cells, 20% of the top and 4% of the whole tracker. It was not synthesized. The shared array would have to hold off a round that closes sooner after a change of SC_ENABLE, and whether the multiplexers fit the period was not examined: the tracker holds the top's worst setup path, +44.9 ps from `a1_re` to `square_ar`, in the whole sign-off run of commit 905c732.
 
 RTL freeze and outlines
 -----------------------

@@ -127,3 +127,69 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 0
      - 68,402 um2 with partitions, 77%
+   * - `peak_drop_and_hold.rst`
+     - 5d69879
+     - partition
+     - routed, leaf-order scan chains, hold on global routes only, drop at the peak window
+     - +21.5 (flow)
+     - 0
+     -
+     - +14.0 (flow)
+     - 0
+     - 0
+     - drop 1.48% on VDD at the peak (limit 0.8%), 2,327 hold buffers
+   * - `peak_drop_and_hold.rst`
+     - e87b212
+     - partition
+     - routed, M6 pair over the memories, memory clock buffers on M5 straps
+     - +13.5 (sign-off)
+     - 0
+     -
+     - +10.7 (FF, sign-off)
+     - 0
+     - 0
+     - drop 0.77% on both rails at the peak, 2,953 hold buffers
+   * - `peak_drop_and_hold.rst`
+     - e87b212
+     - top
+     - routed on that partition, RTL of the first full pass
+     - +24.4 (flow)
+     - 0
+     -
+     - +1.8 (flow)
+     - 0
+     - 0
+     - drop 0.97% on VDD at the peak, 578 hold buffers
+   * - `idle_power.rst`
+     - b21a7a9
+     - top
+     - routed with 21 new clock gates, idle check on the routed netlists
+     - +35.8 (flow)
+     - 0
+     -
+     - +2.9 (flow)
+     - 0
+     - 0
+     - idle 5.7% in all, top's own cells 1.33 of 1.70 mW
+   * - `release_1.0.rst`
+     - ee214c7
+     - partition
+     - make signoff from a clean clone, whole and release runs
+     - +13.5 (sign-off)
+     - 0
+     - +6334 (sign-off)
+     - +10.7 (FF, sign-off)
+     - 0
+     - 0
+     - 5,821 um2 cells, 61%, drop 0.77%
+   * - `release_1.0.rst`
+     - ee214c7
+     - top
+     - make signoff from a clean clone, whole and release runs
+     - +44.1 (sign-off)
+     - 0
+     - +6170 (sign-off)
+     - +3.4 (FF, sign-off)
+     - 0
+     - 0
+     - 6,406 um2 cells, 77%, drop 0.91%

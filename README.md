@@ -1,47 +1,49 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS. **The design is not signed off**: the top passes every check of its own, but the partition's run ends OPEN on its all-module mutant bar, so the top's levels check is open too. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in. The open items are listed below.
 
 ![Top level, routed: four partitions in a column, the spine to their east](doc/images/tracker_top_routed.png)
 
-The routed partition is in `doc/images/tracker_part_routed.png`, and the drop maps of both levels at 1.25 times the workload are `doc/images/tracker_part.ir_VDD.png`, `tracker_top.ir_VDD.png` and their VSS twins.
+The routed partition is in `doc/images/tracker_part_routed.png`, and the drop maps of both levels at 1.25 times the peak are `doc/images/tracker_part.ir_VDD.png`, `tracker_top.ir_VDD.png` and their VSS twins.
 
 ## Targets
 
-Figures come from the whole sign-off runs of both levels on the layouts of commit 905c732 ("partition run" and "top run"), whose report lines are in `runs/closing_signoff.rst`, and from the project's own checks on those runs' outputs, unless the row names another run.
+Figures come from release 1.0: `make signoff` on a clean checkout of commit ee214c7, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.0.rst`). The peak is the workload's sustained window (390 to 3,490 ns of the workload run), over which sign-off takes its power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +21.1 ps; top +44.9 ps; flat +21.1 ps | partition run, top run, flat timing |
-| Hold, SS and FF, func and shift | slack >= 0 | partition +13.5 ps (FF); top +8.3 ps (FF); flat +8.3 ps | partition run, top run, flat timing |
-| Shift mode setup at 10 ns | slack >= 0 | partition +6.31 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
-| Static IR drop at 1.25 x peak, both levels | 3% per rail | 2.34% on VDD, 2.27% on VSS: partition 0.73% and 0.62% (share 0.8%), top 1.14% and 1.20% (share 1.6%) at the workload | own check on both runs |
-| Idle standard-cell power | 15% of sustained | 5.7% in all: each partition 2.1%, the top's own cells 92.0% (4.20 of 4.57 mW) | own check on the final netlists |
-| SLVT share of cells | 32% | partition 16.6%, top 22.8%, 18.0% in all | own check on the final netlists |
-| Partition starting utilization | 54% | 54.0% (62.1% routed) | flow, partition run |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +13.5 ps; top +44.1 ps; flat +13.5 ps | partition run, top run, flat timing |
+| Hold, SS and FF, func and shift | slack >= 0 | partition +10.7 ps (FF); top +3.4 ps (FF); flat +3.4 ps (FF) | partition run, top run, flat timing |
+| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.17 ns; flat +6.17 ns | partition run, top run, flat timing |
+| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.77% (VDD) and 0.77% (VSS); top 0.86% and 0.91% | partition run, top run |
+| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 2.03% on VDD, 2.10% on VSS | own check on both runs |
+| Power at the peak | none | partition 26.4 mW (9 mW of it the memories at the specification's estimates); top 110.6 mW with its partitions | partition run, top run |
+| Idle standard-cell power | 15% of sustained | 5.7% in all (3.78 of 66.22 mW): each partition 3.8%, the top's own cells 78.5% (1.33 of 1.70 mW) | own check on the release build, run again after the release run (`runs/release_1.0.rst`) |
+| SLVT share of cells | 32% | partition 15.9%, top 17.6%, 16.3% in all | own check on the final netlists |
+| Partition starting utilization | 54% | 54.0% (61.0% routed) | flow, partition run |
 | Channels between partitions | 12 um | 10.80, 9.72, 10.80 um | channel check |
 | Observation interval | 6.0 cycles | 6.000 | bench workload run |
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
-| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,387 (limit 48,000), 219,932 placed in all | partition run, top run, SLVT check |
-| Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 99.4% | partition run, top run |
-| Mutants | 26 of 30 and 14 of 20 | partition 24 (open) and 18; top 29 and 17 | partition run, top run |
+| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,039 in all; 209,672 placed | partition run, top run |
+| Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.4% | partition run, top run |
+| Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
 
 ## What is closed and what is open
 
-Closed at the partition: timing in both modes at every corner, drop (0.73%), clock slew and skew, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs and the control mutant draw, with its figures recorded in `runs/signoff.csv`. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input (the reasons are in `signoff/pending`), and the sign-off command's proof leaves them undecided.
+Closed at the partition: timing in both modes at every corner, the drop at the peak (0.77% on both rails, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, the sign-off command's proof leaves them undecided (patience scales neither its CPU limit nor its depth), and the project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
 
-Closed at the top: timing, clocks, drop (1.14% on VDD and 1.20% on VSS at the workload), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs and both mutant draws, with its figures recorded in `runs/signoff.csv`. Open at the top: the levels check, which needs the partition's run to say PASS.
+Closed at the top: timing, clocks, the drop at the peak (0.86% on VDD and 0.91% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
 
-Closed in the project's own checks: flat timing across the hierarchy in both modes at SS and FF, the drop of both levels added, the SLVT share, scan shift through all 8 partition chains and 40 top chains, and the four-state reset check.
+The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`), and the top on its levels check alone (30 checks passed, record 20 of 20).
 
-Idle power of the standard cells is 5.7% of the sustained over both levels. The top's own cells draw 92% of their sustained power while idle, and the cause was not examined. The check estimates combinational activity by propagation from the simulated register and port pins, and it puts a partition's sustained standard-cell power at 27.5 mW, where sign-off's power check gives 7.6 mW for the partition's cells averaged over the whole workload. The two figures were not reconciled, so the idle share is an estimate.
+Closed in the project's own checks: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +3.4 ps, hold at FF) and the idle power. Open in them: the top's Liberty view is faster than flat timing at 284 port arcs over SS and FF (tightest -15.4 ps, `tap2_valid` at FF), listed in `signoff/pending` (`top-liberty`), and the idle check failed in the release run itself, because the simulator stopped with an internal fault on the gated top's netlist; the check now builds its workload with another simulator (tools/) and passed on the same build (5.7%).
 
-Weaknesses that stay listed: the partition's six surviving mutants cannot be caught by any input at `LANES` = 6, so its all-module bar will not close without a change of RTL or of the draw, and neither is made. The extra partition testbench counts for the mutant checks but not at a release, where the partition's own bench alone gives 24 of 30 and 17 of 20. The idle figures above are estimates.
+Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree, 31 ps (FF) to 55 ps (SS) after the reference register, while the neighbour gives no minimum input delay. The top's hold slack is 3.4 ps. The top's own cells still idle at 78.5% of their sustained power, nearly all of it the clock tree that reaches the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%.
 
-At synthesis the design is 53% above the plan's cell estimate (4 x 34,710 + 38,387 = 177,227 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. This is listed, not padded or cut.
+At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
-The RTL is frozen at commit 1f913f1. Every open item stands in `signoff/pending` with its figure.
+The RTL was frozen at commit 1f913f1. The top's clock gates of the idle power work changed the top's RTL after the freeze, inside the frozen outlines. Every open item stands in `signoff/pending` with its figure.
 
 ### Frozen outlines
 
@@ -58,7 +60,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit b06de03, with an empty HOME, passed in 14.2 minutes here.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit c2bdd51, with an empty HOME, passed in 11.1 minutes (664 s) here, and at commit b6db8fd in 13.9 minutes (834 s) beside the release runs.
 
 | Target | Result |
 |---|---|
@@ -67,23 +69,36 @@ It runs the reference model's tests, the partition's flow through global placeme
 | `make part-gds` | The partition from synthesis to GDS, views and picture, in `build/tracker_part/` |
 | `make synthesis-top top` | The top from synthesis to GDS and views, in `build/tracker_top/` |
 | `make signoff` | Both levels from a clean checkout, the sign-off command on each, then the project's own checks |
+| `make handoff` | The hand-off package of both levels in `build/handoff/`, with GDS, views, scan chains, bumps and power |
 | `make check-own` | The project's own checks (`checks/README.rst`) |
 | `make pictures` | The layout pictures in `doc/images/` |
 | `make ir-pictures` | The drop maps of both levels in `doc/images/`, after `check-ir` |
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
 
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its layouts, RTL, constraints, flow and sign-off configurations are those of commit ee214c7, on which one `make signoff` ran from a clean clone (both levels to GDS, the sign-off command on each with `--record`, the project's own checks), with `signoff run --release` on each level beside it. Later commits change documents, run records, the tool notes and the idle check's simulator only, and the clean build's layouts are byte-identical to those of the closure runs. `runs/release_1.0.rst` records the commit, the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
+
+- Closed: everything in the table above but the items below.
+- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in), the top's levels check (`tracker_top:levels`, waiting on it), and the top's Liberty view against flat timing (`top-liberty`). At a release both levels end FAIL on the first two.
+- Not signed off: no whole run says SIGNOFF PASS.
+
+To rebuild everything, link `build/` to a cache folder and run `make signoff` (about two hours here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, SPEF, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
+
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, Verilator, Yosys, OpenROAD and OpenSTA, KLayout, Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route, simulation in four states and equivalence checking are done by the team's tools, which `tools/README.rst` names with their versions and the steps that each runs.
+The project needs the installed `signoff` command, which is its sign-off, Verilator, Yosys, OpenROAD and OpenSTA, KLayout, Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route, simulation in four states, the idle check's gate-level workload and equivalence checking are done by the team's tools, which `tools/README.rst` names with their versions and the steps that each runs.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with the arithmetic, schedule, floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome of every conflict
 - `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/integration.rst`: how to place the block in a chip, with its pins, clocks, resets, scan, supply and open items
 - `model/README.rst`: the reference model and its recommended settings
 - `flow/README.rst`, `flow/README_top.rst`: the flows of both levels, with the floorplan and grid derivations
 - `checks/README.rst`: the project's own checks
+- `views/README.rst`: the hand-off package and the committed views of both levels
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: every open item with its figure
