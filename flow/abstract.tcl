@@ -6,7 +6,9 @@ set routed [expr {$::env(ABSTRACT_STAGE) ne "7_detail_place"}]
 set ::clock_tree_built $routed
 load_stage $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb $::env(SDC_FILE)
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    # The routed wires as sign-off extracts them (flow/extract.tcl). The router's own extractor gave about
+    # 15% more capacitance and 2% less resistance, and views that were up to 20 ps faster than flat timing.
+    read_spef $::env(VIEWS_SPEF)
 } else {
     estimate_parasitics -placement
 }
@@ -16,9 +18,6 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$role $views/$::env(DESIGN)_$role.lib
-if {$routed} {
-    write_spef $views/$::env(DESIGN)_$role.spef
-}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
     if {$routed} {

@@ -1,4 +1,4 @@
-# Top hand-off views at one corner: SPEF and Liberty, with the SDC and LEF at the slow corner
+# Top hand-off views at one corner: Liberty, with the SDC and LEF at the slow corner
 
 set ::timing_view 1
 source flow/top_load.tcl
@@ -7,10 +7,9 @@ set corner [lindex $corners 0]
 set views $::env(TOP_VIEWS)
 file mkdir $views
 
-# Extract the routed wires and write them out, then time from the written file
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/$::env(TOP_DESIGN)_$corner.spef
-read_spef $views/$::env(TOP_DESIGN)_$corner.spef
+# Time the routed wires as sign-off extracts them (flow/extract.tcl). With the router's own extractor, about
+# 15% more capacitance and 2% less resistance, the view was up to 20 ps faster than flat timing at its ports.
+read_spef $::env(TOP_VIEWS_SPEF)
 
 # Write the timing model of the top as a block, without the ports' driving cell
 write_timing_model -library_name $::env(TOP_DESIGN)_$corner $views/$::env(TOP_DESIGN)_$corner.lib

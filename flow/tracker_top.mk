@@ -139,6 +139,23 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/final_picture.log 2>&1
 
+# Guard band on the setup checks of the top's Liberty view. Compared port by port with flat timing on
+# parasitics extracted as sign-off extracts them, the view's setup slack at the partitions' observation inputs
+# was up to 1.9 ps (SS) and 1.6 ps (FF) above the flat run's, from the slew tables of the partition's view
+# inside the top's. Hold checks and delay arcs get no band, since a slower view would hide hold misses.
+TOP_VIEW_SETUP_MARGIN := 3
+
+# The routed top's parasitics, extracted by OpenROAD as sign-off extracts them (flow/extract.tcl), for the
+# views and the hand-off's SPEF of each corner
+$(TOP)/final.spef: $(TOP)/final.def $(TOP_PART_LEF) flow/extract.tcl
+	EXTRACT_LEFS="$(FLOW_HOME)/platforms/asap7/lef/$(TOP_MEMORY).lef $(TOP_PART_LEF)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -threads 8 -no_init -exit flow/extract.tcl \
+	    > $(TOP)/logs/11_extract.log 2>&1 || (tail -5 $(TOP)/logs/11_extract.log; rm -f $@; exit 1)
+
+$(TOP)/views/$(TOP_DESIGN)_%.spef: $(TOP)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
 # Channels between the partitions, and the check's own test
 top-channels: $(TOP)/6_detail_place.def flow/check_channels.py
 	python3 flow/check_channels.py $< $(TOP_PART_LEF) --master $(TOP_PARTITION) --max $(TOP_CHANNEL_MAX)
