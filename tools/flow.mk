@@ -200,18 +200,18 @@ $(PART)/12_final.odb $(PART)/final.def $(PART)/final.v &: $(PART)/12_final.input
 
 # Hand-off views of the routed partition, one session for each corner: LEF, Liberty, SPEF, SDC, netlist
 VIEWS := $(PART)/views
-VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) CORNER=$(1) \
+VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(PART)/final.spef CORNER=$(1) \
     $(LAYPNR) -log $(PART)/logs/13_views.$(1).log flow/abstract.tcl > /dev/null
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib \
     $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,SS)
 
-$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,TT)
 
-$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/12_final.odb flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,FF)
 
 $(VIEWS)/$(DESIGN).v: $(PART)/final.v

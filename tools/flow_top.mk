@@ -199,9 +199,12 @@ $(TOP)/views/$(TOP_DESIGN).v: $(TOP)/final.v
 	mkdir -p $(TOP)/views
 	cp $< $@
 
-$(TOP)/views/$(TOP_DESIGN)_%.lib: $(TOP)/11_final.odb flow/top_views.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(SDC_SHARED)
+$(TOP)/views/$(TOP_DESIGN)_%.lib: $(TOP)/11_final.odb $(TOP)/final.spef flow/top_views.tcl flow/liberty_margin.py $(TOP_COMMON) \
+    $(TOP_SDC_FUNC) $(SDC_SHARED)
 	mkdir -p $(TOP)/views
-	TOP_VIEWS=$(TOP)/views TOP_CORNERS=$* $(TOP_LAYPNR) -log $(TOP)/logs/12_views.$*.log flow/top_views.tcl > /dev/null
+	TOP_VIEWS=$(TOP)/views TOP_VIEWS_SPEF=$(TOP)/final.spef TOP_CORNERS=$* $(TOP_LAYPNR) -log $(TOP)/logs/12_views.$*.log flow/top_views.tcl > /dev/null
+	python3 flow/liberty_margin.py $@ $@.margin --margin-ps $(TOP_VIEW_SETUP_MARGIN) || { rm -f $@ $@.margin; exit 1; }
+	mv $@.margin $@
 
 # Constraints of each mode as laypnr resolves them on the final database, driving cells included
 $(TOP)/views/$(TOP_DESIGN).%.sdc: $(TOP)/11_final.odb flow/mode_sdc.tcl $(TOP_COMMON) constraints/tracker_top.%.sdc $(SDC_SHARED)
