@@ -24,7 +24,10 @@ foreach inst [instances_of $::env(TOP_MEMORY)] {
 clock_tree_synthesis -root_buf $::env(TOP_CTS_BUFFER) -buf_list $::env(TOP_CTS_BUFFER) \
     -max_skew $::env(TOP_CTS_MAX_SKEW)
 
-# Hang each memory on the leaf net of the nearest flop that its clock reaches without a gate
+# Hang each memory on the leaf net of the nearest flop that its clock reaches without a gate, one memory to a
+# leaf. A memory's clock pin loads 25 fF; with both history memories on one leaf of four flops, the leaf
+# buffer's output slewed 86 ps at the slow corner against the clock slew limit of 60 ps.
+set memory_leaves {}
 dict for {name clock} $memory_clocks {
     set inst [$block findInst $name]
     set iterm [$inst findITerm clk]
@@ -35,12 +38,14 @@ dict for {name clock} $memory_clocks {
         set pin [$flop findITerm CLK]
         if {[clock_port $pin 0] ne $clock} continue
         set net [$pin getNet]
+        if {[$net getName] in $memory_leaves} continue
         lassign [$flop getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
     if {$best eq ""} { error "no leaf net of $clock near $name" }
     $iterm connect [lindex $best 1]
+    lappend memory_leaves [[lindex $best 1] getName]
     puts [format "Clocked %s from %s, %.1f um away" $name [[lindex $best 1] getName] [microns [lindex $best 0]]]
 }
 
