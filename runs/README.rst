@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the memories and the specification's uncertainty, with ideal clocks until a clock tree is built. Hold is at the same corner unless the row says FF. Overflow and DRC count are given once routing exists. The record of each run is the file named in the first column.
 
+The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working history that was not kept. Their changes stand in commits 7ccda02 (the top's clock gates), 187fb6f (grid, scan order and hold repair), 9d13fbe (sign-off configuration and hand-off), f8b7fb8 (checks), 6b6501f (tool settings) and 24003e4 (documents). Commit 486b1f9 builds the layouts of ee214c7: its rebuilt views of both levels equal, byte for byte, those committed from ee214c7's release build.
+
 .. list-table::
    :header-rows: 1
 
@@ -171,6 +173,17 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 0
      - idle 5.7% in all, top's own cells 1.33 of 1.70 mW
+   * - `liberty_views.rst`
+     - 486b1f9, 9a2c8c3
+     - top
+     - top Liberty view against flat timing, on parasitics extracted as sign-off extracts them
+     -
+     -
+     -
+     -
+     -
+     -
+     - tightest margin -15.4 ps before, -0.50 ps (SS) and -0.03 ps (FF) on the release layout, check passes
    * - `release_1.0.rst`
      - ee214c7
      - partition
