@@ -185,7 +185,7 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      -
      - tightest margin -15.4 ps before, -0.50 ps (SS) and -0.03 ps (FF) on the release layout, check passes
    * - `release_1.0.rst`
-     - ee214c7
+     - 9345872
      - partition
      - make signoff from a clean clone, whole and release runs
      - +13.5 (sign-off)
@@ -196,13 +196,13 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 5,821 um2 cells, 61%, drop 0.77%
    * - `release_1.0.rst`
-     - ee214c7
+     - 9345872
      - top
-     - make signoff from a clean clone, whole and release runs
-     - +44.1 (sign-off)
+     - make signoff from a clean clone, whole and release runs, on the partition's views timed on sign-off's extraction
+     - +38.3 (sign-off)
      - 0
-     - +6170 (sign-off)
-     - +3.4 (FF, sign-off)
+     - +6150 (sign-off)
+     - +5.2 (FF, sign-off)
      - 0
      - 0
-     - 6,406 um2 cells, 77%, drop 0.91%
+     - 6,450 um2 cells, 77%, drop 1.22%

@@ -21,16 +21,16 @@ tracker_top,bench_idle_start_ns,5195.1
 tracker_top,bench_obs_interval_cycles,6
 tracker_top,bench_sustain_end_ns,3490.1
 tracker_top,bench_sustain_start_ns,390.1
-tracker_top,cell_area_um2,6405.94
+tracker_top,cell_area_um2,6450.4
 tracker_top,core_area_um2,88707.5
 tracker_top,die_area_um2,92054.8
 tracker_top,excepted_endpoints,2292
 tracker_top,exceptions,18
-tracker_top,hold_slack_ns,0.003431
+tracker_top,hold_slack_ns,0.005181
 tracker_top,max_delays_ns,13.3889
 tracker_top,period_ns,0.8889
-tracker_top,power_mw,110.567
-tracker_top,setup_slack_ns,0.044114
+tracker_top,power_mw,110.368
+tracker_top,setup_slack_ns,0.038263
 tracker_top,synth_cells,38300
 tracker_top,timed_endpoints,30404
-tracker_top,wire_length_um,546538
+tracker_top,wire_length_um,554140
