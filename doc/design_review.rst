@@ -106,7 +106,7 @@ The architecture plan was reviewed before design work by engineers who had no pa
      - Hold repair added 4,610 buffers to the partition (3,596 counted at the first reading), mostly on input ports and scan links.
      - medium
      - Scan chains restitched leaf by leaf after the tree, hold repair first on the global routes, and no padding of ends that already meet the margin. The input ports' class stays, because its registers are clocked after the mean arrival behind their gates and the neighbour gives no minimum delay.
-     - Run "Drop at the peak and hold repair" (4,610 to 2,953 in the partition, 3,532 to 578 at the top).
+     - Run "Drop at the peak and hold repair" (4,610 to 2,953 in the partition, 3,532 to 578 at the top). Run "Release 1.0" (2,953 in the partition and 439 at the top, laid out again on the partition's views timed on sign-off's extraction).
    * - C6
      - At a release an extra bench does not count and nothing may be open, and the record of figures had never been compared.
      - medium

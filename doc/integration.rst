@@ -3,7 +3,7 @@ Integration notes
 
 The tracker is delivered as one hard block, `tracker_top`, of 145.206 by 633.960 um in ASAP7. It holds four copies of the partition `tracker_part` in a column along its west edge and its own logic in a spine to their east. The equalizer connects on the west edge, where each partition has its observation input and tap output. The clocks, resets, scan ports and the AHB-Lite slave are on the east edge. The block has one supply, which you feed through flip-chip bumps onto its top metal. This document gives you what you need to place the block in a chip. The interface document gives the function of every port.
 
-Figures that come from a layout stand in tables with a Run column. Unless a row says otherwise, they come from the release run of commit ee214c7, in which both levels were built from a clean checkout of that commit and judged by `make signoff`, and from the project's own checks in that run. The layouts of that run are the release layouts, and its report lines are kept in the run record "Release 1.0".
+Figures that come from a layout stand in tables with a Run column. Unless a row says otherwise, they come from the release run of commit 9345872, in which both levels were built from a clean checkout of that commit and judged by `make signoff`, and from the project's own checks in that run. The layouts of that run are the release layouts, and its report lines are kept in the run record "Release 1.0".
 
 Floorplan
 ---------
@@ -132,7 +132,7 @@ Every signal pin is a 0.084 x 0.024 um shape on M4 at the west edge (x = 0) or t
      - static
      - Held at 0 in functional mode and at 1 in shift mode
 
-In shift mode every port but the clocks and `scan_en` has a budget of 3.0 ns, 30% of the 10 ns period. The hold slack left at the pins is small. At FF the release run of the top leaves +9.9 ps at `scan_in[35]`, +10.1 ps at `obs0_valid` and +21.9 ps at `ahb_haddr[3]`, so an input must not change before the mean arrival of its clock at the block's registers.
+In shift mode every port but the clocks and `scan_en` has a budget of 3.0 ns, 30% of the 10 ns period. The hold slack left at the pins is small. At FF the release run of the top leaves +31.5 ps at `scan_in[34]`, +7.3 ps at `obs1_valid` and +27.7 ps at `ahb_hwdata[7]`, the least of each group of inputs, so an input must not change before the mean arrival of its clock at the block's registers.
 
 The pins of each partition's buses stand at the height of the partition's own pins, and those of the MX copies are mirrored. The heights below are those of the final layout of the top in the release run.
 
@@ -225,23 +225,23 @@ Every budget counts from the mean clock arrival at the block's registers, not fr
      - FF, 0.77 V, 0 C (ps)
      - Run
    * - `clk_core`, mean arrival at the registers
-     - 505.9
-     - 379.1
-     - 307.1
+     - 500.3
+     - 374.8
+     - 303.8
      - release run of the top
    * - `hclk`, mean arrival at the registers
-     - 207.6
-     - 153.7
-     - 123.0
+     - 210.4
+     - 155.7
+     - 124.4
      - same
    * - `clk_core`, skew among the registers
-     - 43.3
+     - 43.0
      -
      -
      - same
    * - Worst clock slew (limit 60 ps)
      -
-     - 34.9
+     - 50.3
      -
      - same
 
@@ -256,18 +256,18 @@ The top does the same for each partition. Its clock tree takes each partition's 
      - Mean register arrival, partition alone (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 251.0 to 266.8
-     - 310.2 to 325.9
+     - 251.8 to 267.6
+     - 310.2 to 326.0
      - 286.0
      - the partition's hand-off views and its release run
    * - TT, 0.70 V, 25 C
-     - 184.1 to 196.1
-     - 225.5 to 237.4
+     - 184.9 to 196.9
+     - 226.2 to 238.1
      - 208.7
      - same
    * - FF, 0.77 V, 0 C
-     - 146.5 to 155.3
-     - 179.9 to 188.7
+     - 147.0 to 155.7
+     - 180.7 to 189.5
      - 165.5
      - same
 
@@ -282,17 +282,17 @@ Flat timing of the release layouts, at SS and FF only, shows how the partitions'
      - Top's registers, mean (ps)
      - Run
    * - SS
-     - 234.2 to 246.1
-     - 507.3 to 519.2
-     - 505.9
+     - 217.2 to 247.3
+     - 490.3 to 520.4
+     - 500.3
      - flat timing check in the release run
    * - FF
-     - 143.1 to 153.1
-     - 302.3 to 312.4
-     - 307.1
+     - 135.3 to 151.0
+     - 294.6 to 310.3
+     - 303.8
      - same
 
-Flat timing finds the same worst setup path as the partition's own run (+13.5 ps) and the same worst hold path as the top's (+3.4 ps), and no negative slack in either mode.
+Flat timing finds the same worst setup path as the partition's own run (+13.5 ps) and the same worst hold path as the top's (+5.2 ps), and no negative slack in either mode. The partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a spread that the partitions' clock pins (217.2 to 247.3 ps) carry over; the top balances each pin to within 10 ps of its target on the global routes (270.5 to 288.0 ps there, in the flow's own timing), and routing and sign-off's extraction widened the spread to 30 ps.
 
 .. list-table:: Timing at sign-off
    :header-rows: 1
@@ -302,15 +302,15 @@ Flat timing finds the same worst setup path as the partition's own run (+13.5 ps
      - Partition
      - Run
    * - Setup, functional mode, SS
-     - +44.1 ps
+     - +38.3 ps
      - +13.5 ps
      - release runs of both levels
    * - Hold, both modes, FF
-     - +3.4 ps
+     - +5.2 ps
      - +10.7 ps
      - same
    * - Setup, shift mode, SS
-     - +6.17 ns
+     - +6.15 ns
      - +6.33 ns
      - same
 
@@ -442,24 +442,24 @@ The peak power is the power over the workload's sustained acquisition window, fr
      - Run
    * - Peak, sign-off, sustained window
      - 26.40 mW
-     - 4.98 mW
-     - 110.6 mW
+     - 4.78 mW
+     - 110.4 mW
      - 158 mA
      - release runs of both levels
    * - Standard cells, sustained window
-     - 16.28 mW
-     - 1.696 mW
-     - 66.88 mW
-     - 95.5 mA
-     - idle power check on the release netlists, run record "Idle power of the top's own cells", section "After the gates, routed"
+     - 16.12 mW
+     - 1.498 mW
+     - 66.02 mW
+     - 94.3 mA
+     - idle power check in the release run
    * - Standard cells, idle window
-     - 0.615 mW
-     - 1.332 mW
-     - 3.79 mW
-     - 5.4 mA
+     - 0.612 mW
+     - 1.129 mW
+     - 3.58 mW
+     - 5.1 mA
      - same
 
-The standard-cell rows come from the idle power check, which takes each pin's activity from the simulated netlists of both levels. Its sustained figures are within 0.8% (partition) and 1.7% (the top's own cells) of sign-off's power over the same window. The partition's figures are those of `u_part0`. The memories' idle power is not estimated, so the idle current of the whole block is higher than the standard cells' 5.4 mA by the memories' standby current.
+The standard-cell rows come from the idle power check, which takes each pin's activity from the simulated netlists of both levels. Its sustained figures are within 0.3% (partition) and 1.9% (the top's own cells) of sign-off's power over the same window. The partition's figures are those of `u_part0`. The memories' idle power is not estimated, so the idle current of the whole block is higher than the standard cells' 5.1 mA by the memories' standby current.
 
 The static drop is limited to 3% of the supply on each rail at 1.25 times the peak, with 0.8% for the partition and 1.6% for the top at the peak (same section). Both levels' drops add, and a static drop scales with the current.
 
@@ -473,13 +473,13 @@ The static drop is limited to 3% of the supply on each rail at 1.25 times the pe
      - Run
    * - VDD
      - 0.765% (5.36 mV)
-     - 0.861% (6.03 mV, over `u_part0`)
-     - 2.033%
+     - 0.936% (6.55 mV, in the spine beside the south edge of `u_part2`)
+     - 2.127%
      - release runs of both levels, and the drop check in the release run
    * - VSS
      - 0.771% (5.40 mV)
-     - 0.907% (6.35 mV, over `u_part2`)
-     - 2.098%
+     - 1.225% (8.57 mV, at the same place)
+     - 2.495%
      - same
 
 Hand-off
@@ -490,7 +490,7 @@ Hand-off
 Limitations and open items
 --------------------------
 
-The block is not signed off. Three items are open, and the pending list holds each of them with its figure. The second table gives every other known limitation with its figure and run.
+The block is not signed off. Two items are open, and the pending list holds each of them with its figure. The second table gives every other known limitation with its figure and run.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -501,12 +501,9 @@ The block is not signed off. Three items are open, and the pending list holds ea
    * - The top's levels check is open, because the partition's run ends OPEN, not PASS.
      - 0 of 1
      - release run of the top
-   * - The partition's all-module mutant bar is not met. The six survivors change no output at `LANES` = 6, and sign-off's own proof leaves them undecided, because it stops after 20 seconds of CPU time or 8 time frames whatever the design's patience. The project's mutant proof shows each survivor equivalent to the RTL at the partition's ports (project checks, "Mutant proofs"), so the item stands against sign-off's proof and not against the design.
+   * - The partition's all-module mutant bar is not met. The six survivors change no output at `LANES` = 6, and sign-off's own proof leaves them undecided, because it stops after 20 seconds of CPU time or 8 time frames whatever the design's patience (in the release run each of the six stopped at 8 frames). The project's mutant proof shows each survivor equivalent to the RTL at the partition's ports (project checks, "Mutant proofs"), so the item stands against sign-off's proof and not against the design.
      - 24 of 30 caught against 26 (control draw 18 of 20)
-     - release run of the partition, and the project's mutant proof on commit 716fd76
-   * - The top's Liberty view is faster than flat timing at some of its ports, so a chip timed with the view alone can miss a path at the block's edge. The view is written by the router's timing model from its own extraction. A view written by OpenSTA from sign-off's parasitics was worse (1,365 ports), so the cause is not found yet. Until it is, add margin to the paths through the block's ports, or time them flat.
-     - 82 of 2,080 ports at SS and 202 at FF faster by more than 0.5 ps, tightest -14.1 ps (SS) and -15.4 ps (FF) at `tap2_valid`
-     - top Liberty check in the release run
+     - release run of the partition, and the project's mutant proof on commit 9345872
 
 .. list-table:: Other limitations
    :header-rows: 1
@@ -517,14 +514,14 @@ The block is not signed off. Three items are open, and the pending list holds ea
    * - The memories are the platform's placeholder macros (`fakeregfile_64x64` and `fakeram7_64x256` in each partition, `fakeram_256x64` at the top). They have no layout and stay empty cells in the GDS, their timing is a typical view derated by 10%, and their power is the specification's estimate. A chip needs real memories of the same size and pins in their place.
      - 7 memories in each partition, 2 at the top
      - final layouts, release run
-   * - The top's own cells still draw most of their sustained power while the block is idle. Most of it is the top's `clk_core` tree, which keeps toggling to reach the partitions' clock pins, whose gates are inside the partitions. The block as a whole meets the specification's limit.
-     - 1.332 of 1.696 mW (78.5%), 5.7% of the sustained in all (limit 15%)
-     - idle power check on the release netlists, run record "Idle power of the top's own cells", section "After the gates, routed"
-   * - The release run's own idle power check did not run. Building its gate-level workload stopped on an internal error of the simulator, which commit ee214c7 does not yet work around. The idle figures in this document come from a run of the same check on the same netlists, after the build of its workload was changed (tools notes).
-     - check failed, no figure
+   * - The top's own cells still draw most of their sustained power while the block is idle. Most of it is the top's clock network, which keeps toggling to reach the partitions' clock pins, whose gates are inside the partitions. The block as a whole meets the specification's limit.
+     - 1.129 of 1.498 mW (75.4%), 0.859 mW of it clock; 5.4% of the sustained in all (limit 15%)
      - idle power check in the release run
+   * - The top's Liberty view gives its setup checks a guard band of 3 ps, for the table error of the partition's view inside it. Its delay arcs and hold checks carry none. Compared with flat timing, no port's setup slack through the view is above the flat one by more than 0.5 ps, and the tightest output is at that tolerance. Hold through the view was not compared.
+     - tightest margin -0.50 ps at `scan_out[32]` (SS) and -0.03 ps (FF), 2,080 ports at each corner
+     - top Liberty check in the release run
    * - `scan_en` is not timed as data at the top, and its settling time is unknown.
-     - a tree of 6,029 loads over 13 levels of buffers and inverters
+     - a tree of 6,029 loads over 12 levels of buffers and inverters
      - final netlist of the top, release run
    * - The equivalence proof of the placed partition leaves glitches on the gated clocks unchecked, because its rule against new pulses on clocks is off.
      - rule off
@@ -541,6 +538,6 @@ The block is not signed off. Three items are open, and the pending list holds ea
    * - The block was laid out at `LANES` = 6 only.
      - `LANES` = 9 through floorplan only, `LANES` = 4 not run
      - trial synthesis
-   * - The release run did not use sign-off's release mode. In that mode the extra partition testbench does not count, so the partition's own testbench alone catches one control mutant fewer (bar 14 of 20), and an open item does not keep a check from failing. A release-mode run of the partition on the same checkout ended FAIL on its all-module bar alone, and the top's on its levels check alone (30 checks passed).
+   * - The release run did not use sign-off's release mode. In that mode the extra partition testbench does not count, so the partition's own testbench alone catches one control mutant fewer (bar 14 of 20), and an open item does not keep a check from failing. A release-mode run of the partition on the same build ended FAIL on its all-module bar alone (29 checks passed), and the top's on its levels check alone (30 checks passed).
      - 24 of 30 and 17 of 20 by the partition's own testbench
-     - release-mode run of the partition, commit ee214c7
+     - release-mode run of the partition, commit 9345872

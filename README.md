@@ -1,6 +1,6 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
 
 ![Top level, routed: four partitions in a column, the spine to their east](doc/images/tracker_top_routed.png)
 
@@ -8,38 +8,39 @@ The routed partition is in `doc/images/tracker_part_routed.png`, and the drop ma
 
 ## Targets
 
-Figures come from release 1.0: `make signoff` on a clean checkout of commit ee214c7, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.0.rst`). The peak is the workload's sustained window (390 to 3,490 ns of the workload run), over which sign-off takes its power.
+Figures come from release 1.0: `make signoff` on a clean clone of commit 9345872, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.0.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +13.5 ps; top +44.1 ps; flat +13.5 ps | partition run, top run, flat timing |
-| Hold, SS and FF, func and shift | slack >= 0 | partition +10.7 ps (FF); top +3.4 ps (FF); flat +3.4 ps (FF) | partition run, top run, flat timing |
-| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.17 ns; flat +6.17 ns | partition run, top run, flat timing |
-| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.77% (VDD) and 0.77% (VSS); top 0.86% and 0.91% | partition run, top run |
-| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 2.03% on VDD, 2.10% on VSS | own check on both runs |
-| Power at the peak | none | partition 26.4 mW (9 mW of it the memories at the specification's estimates); top 110.6 mW with its partitions | partition run, top run |
-| Idle standard-cell power | 15% of sustained | 5.7% in all (3.78 of 66.22 mW): each partition 3.8%, the top's own cells 78.5% (1.33 of 1.70 mW) | own check on the release build, run again after the release run (`runs/release_1.0.rst`) |
-| SLVT share of cells | 32% | partition 15.9%, top 17.6%, 16.3% in all | own check on the final netlists |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +13.5 ps; top +38.3 ps; flat +13.5 ps | partition run, top run, flat timing |
+| Hold, SS and FF, func and shift | slack >= 0 | partition +10.7 ps (FF); top +5.2 ps (FF); flat +5.2 ps (FF) | partition run, top run, flat timing |
+| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
+| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.77% (VDD) and 0.77% (VSS); top 0.94% and 1.22% | partition run, top run |
+| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 2.13% on VDD, 2.50% on VSS | own check on both runs |
+| Power at the peak | none | partition 26.4 mW (9 mW of it the memories at the specification's estimates); top 110.4 mW with its partitions | partition run, top run |
+| Idle standard-cell power | 15% of sustained | 5.4% in all (3.58 of 66.02 mW): each partition 3.8%, the top's own cells 75.4% (1.13 of 1.50 mW) | own check on the release build |
+| SLVT share of cells | 32% | partition 15.9%, top 18.7%, 16.5% in all | own check on the final netlists |
 | Partition starting utilization | 54% | 54.0% (61.0% routed) | flow, partition run |
 | Channels between partitions | 12 um | 10.80, 9.72, 10.80 um | channel check |
 | Observation interval | 6.0 cycles | 6.000 | bench workload run |
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
-| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,039 in all; 209,672 placed | partition run, top run |
+| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 209,824 placed | partition run, top run |
 | Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.4% | partition run, top run |
 | Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
+| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.50 ps (`scan_out[32]`, SS) | own check on the release build |
 
 ## What is closed and what is open
 
-Closed at the partition: timing in both modes at every corner, the drop at the peak (0.77% on both rails, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, the sign-off command's proof leaves them undecided (patience scales neither its CPU limit nor its depth), and the project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
+Closed at the partition: timing in both modes at every corner, the drop at the peak (0.77% on both rails, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: patience scales neither its CPU limit nor its depth, and in the release run every one of the six proofs ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
 
-Closed at the top: timing, clocks, the drop at the peak (0.86% on VDD and 0.91% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
+Closed at the top: timing, clocks, the drop at the peak (0.94% on VDD and 1.22% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
 
-The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`), and the top on its levels check alone (30 checks passed, record 20 of 20).
+The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`, 19 of 19), and the top on its levels check alone (30 checks passed, record 20 of 20).
 
-Closed in the project's own checks: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +3.4 ps, hold at FF) and the idle power. Open in them: the top's Liberty view is faster than flat timing at 284 port arcs over SS and FF (tightest -15.4 ps, `tap2_valid` at FF), listed in `signoff/pending` (`top-liberty`), and the idle check failed in the release run itself, because the simulator stopped with an internal fault on the gated top's netlist; the check now builds its workload with another simulator (tools/) and passed on the same build (5.7%).
+Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +5.2 ps, hold at FF), the idle power, and the top's Liberty view against flat timing. The views are now timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`). The top was laid out again on the partition's new views, and its two history memories now hang on different clock leaves, which the clock slew limit required.
 
-Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree, 31 ps (FF) to 55 ps (SS) after the reference register, while the neighbour gives no minimum input delay. The top's hold slack is 3.4 ps. The top's own cells still idle at 78.5% of their sustained power, nearly all of it the clock tree that reaches the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%.
+Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree while the neighbour gives no minimum input delay. The top's hold slack is 5.2 ps, and the top Liberty check's tightest output arc is at its tolerance (-0.50 ps). In flat timing the partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a wider spread than the 12 ps of the layout before the partition's views changed. The top balances each partition's clock pin to within 10 ps of its target on the global routes, which allows 20 ps between pins, and routing widened it further. The top's own cells still idle at 75.4% of their sustained power, 0.86 of their 1.13 mW in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%. The own checks `checks/top_liberty.py` and `checks/flat_timing.py` repeat their argument and session code, and the top's RTL repeats its clock-gate enable register in three units.
 
 At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
@@ -60,7 +61,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit c2bdd51, with an empty HOME, passed in 11.1 minutes (664 s) here, and at commit b6db8fd in 13.9 minutes (834 s) beside the release runs.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit 9345872, with an empty HOME, passed in 13.5 minutes (812 s) here, beside the top's whole sign-off run of the release build.
 
 | Target | Result |
 |---|---|
@@ -78,13 +79,13 @@ It runs the reference model's tests, the partition's flow through global placeme
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its layouts, RTL, constraints, flow and sign-off configurations are those of commit ee214c7, on which one `make signoff` ran from a clean clone (both levels to GDS, the sign-off command on each with `--record`, the project's own checks), with `signoff run --release` on each level beside it. Later commits change documents, run records, the tool notes and the idle check's simulator only, and the clean build's layouts are byte-identical to those of the closure runs. `runs/release_1.0.rst` records the commit, the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
+Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents only. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
 
-- Closed: everything in the table above but the items below.
-- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in), the top's levels check (`tracker_top:levels`, waiting on it), and the top's Liberty view against flat timing (`top-liberty`). At a release both levels end FAIL on the first two.
+- Closed: everything in the table above but the items below. All own checks pass.
+- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in) and the top's levels check (`tracker_top:levels`, waiting on it). At a release both levels end FAIL on these two.
 - Not signed off: no whole run says SIGNOFF PASS.
 
-To rebuild everything, link `build/` to a cache folder and run `make signoff` (about two hours here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, SPEF, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
+To rebuild everything, link `build/` to a cache folder and run `make signoff` (110 minutes here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, SPEF, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
 
 ## Tools
 
