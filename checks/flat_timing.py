@@ -4,26 +4,18 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from sta_sessions import add_flat_arguments, missing_inputs, run_session, run_sessions
 
 HERE = Path(__file__).resolve().parent
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--part-netlist", required=True)
-parser.add_argument("--top-netlist", required=True)
-parser.add_argument("--part-spef", required=True, help="partition SPEF, CORNER stands for the corner's name")
-parser.add_argument("--top-spef", required=True, help="top SPEF, CORNER stands for the corner's name")
+add_flat_arguments(parser, threads=4)
 parser.add_argument("--mode", action="append", required=True, help="NAME=SDC, once for each mode")
 parser.add_argument("--corners", default="SS FF")
 parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
-parser.add_argument("--out", required=True)
-parser.add_argument("--threads", type=int, default=4)
-parser.add_argument("--sessions", type=int, default=2, help="sessions run side by side")
-parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
-parser.add_argument("--sta", default="sta")
 args = parser.parse_args()
 
 
@@ -39,10 +31,7 @@ for entry in args.mode:
 corners = args.corners.split()
 
 # Check every input before the first session
-needed = [args.part_netlist, args.top_netlist] + [sdc for _, sdc in modes]
-for corner in corners:
-    needed += [args.part_spef.replace("CORNER", corner), args.top_spef.replace("CORNER", corner)]
-missing = [path for path in needed if not Path(path).is_file()]
+missing = missing_inputs(args, corners, [sdc for _, sdc in modes])
 if missing:
     fail(f"missing input {', '.join(missing)}")
 
@@ -62,20 +51,15 @@ def session(mode, sdc, corner):
                        FLAT_PART_NETLIST=args.part_netlist, FLAT_TOP_NETLIST=args.top_netlist,
                        FLAT_PART_SPEF=args.part_spef.replace("CORNER", corner),
                        FLAT_TOP_SPEF=args.top_spef.replace("CORNER", corner), CHECK_THREADS=str(threads))
-    command = [args.sta, "-no_init", "-no_splash", "-exit", str(HERE / "timing" / "flat_timing.tcl")]
     print(f"running {mode} at {corner}, log {log}", flush=True)
-    with open(log, "w") as stream:
-        try:
-            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            return mode, corner, None, f"timed out after {args.timeout} s"
+    status = run_session(args, HERE / "timing" / "flat_timing.tcl", log, environment)
+    if status is None:
+        return mode, corner, None, f"timed out after {args.timeout} s"
     return mode, corner, status, log
 
 
 jobs = [(mode, sdc, corner) for mode, sdc in modes for corner in corners]
-with ThreadPoolExecutor(max_workers=args.sessions) as pool:
-    finished = list(pool.map(lambda job: session(*job), jobs))
+finished = run_sessions(args, session, jobs)
 
 SLACK = re.compile(r"^FLAT (setup|hold) wns (\S+) tns (\S+) failing (\d+)$")
 ARRIVAL = re.compile(r"^FLAT arrival (u_part\d) clock_pin (\S+) registers (\S+) count (\d+)$")

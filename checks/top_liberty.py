@@ -4,28 +4,20 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 import threading
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from sta_sessions import add_flat_arguments, missing_inputs, run_session, run_sessions
 
 HERE = Path(__file__).resolve().parent
 PRINTING = threading.Lock()
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--part-netlist", required=True)
-parser.add_argument("--top-netlist", required=True)
-parser.add_argument("--part-spef", required=True, help="partition SPEF, CORNER stands for the corner's name")
-parser.add_argument("--top-spef", required=True, help="top SPEF, CORNER stands for the corner's name")
+add_flat_arguments(parser, threads=2)
 parser.add_argument("--liberty", action="append", required=True, help="CORNER=LIB, the top's view at each corner")
 parser.add_argument("--sdc", required=True, help="functional constraints of the top")
-parser.add_argument("--out", required=True)
 parser.add_argument("--tolerance-ps", type=float, default=0.5, help="rounding allowed to the view's slack")
-parser.add_argument("--threads", type=int, default=2)
-parser.add_argument("--sessions", type=int, default=2, help="sessions run side by side")
-parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
-parser.add_argument("--sta", default="sta")
 args = parser.parse_args()
 
 
@@ -42,10 +34,7 @@ for entry in args.liberty:
     views[corner] = path
 
 # Check every input before the first session
-needed = [args.part_netlist, args.top_netlist, args.sdc, *views.values()]
-for corner in views:
-    needed += [args.part_spef.replace("CORNER", corner), args.top_spef.replace("CORNER", corner)]
-missing = [path for path in needed if not Path(path).is_file()]
+missing = missing_inputs(args, views, [args.sdc, *views.values()])
 if missing:
     fail(f"missing input {', '.join(missing)}")
 
@@ -79,15 +68,11 @@ def session(kind, corner):
                        LIBERTY_PART_SPEF=args.part_spef.replace("CORNER", corner),
                        LIBERTY_TOP_SPEF=args.top_spef.replace("CORNER", corner),
                        CHECK_THREADS=str(max(1, args.threads // args.sessions)))
-    command = [args.sta, "-no_init", "-no_splash", "-exit", str(HERE / "timing" / "liberty_ports.tcl")]
     with PRINTING:
         print(f"running the {kind} top at {corner}, log {log}", flush=True)
-    with open(log, "w") as stream:
-        try:
-            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            return kind, corner, None, f"timed out after {args.timeout} s"
+    status = run_session(args, HERE / "timing" / "liberty_ports.tcl", log, environment)
+    if status is None:
+        return kind, corner, None, f"timed out after {args.timeout} s"
     lines = Path(log).read_text(errors="replace").splitlines()
     if status != 0 or not any(line.startswith("LIBERTY DONE") for line in lines):
         errors = [line for line in lines if "rror" in line][:3]
@@ -104,8 +89,7 @@ def session(kind, corner):
 
 
 jobs = [(kind, corner) for corner in views for kind in ("flat", "model")]
-with ThreadPoolExecutor(max_workers=args.sessions) as pool:
-    finished = list(pool.map(lambda job: session(*job), jobs))
+finished = run_sessions(args, session, jobs)
 problems = [f"{kind}/{corner}: {text}" for kind, corner, slacks, text in finished if slacks is None]
 if problems:
     for problem in problems:
