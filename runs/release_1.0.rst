@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 9345872. A clean clone of it was built and judged by one command, `make signoff`, which laid out both levels to GDS, ran the sign-off command on the partition and then on the top (each with `--record`), and ran the project's own checks. `signoff run --release` then judged each level on the same build with a folder of its own, and `make handoff` and `make test-own-checks` ran on it last. Later commits add this record, the README's figures and the documents only.
+Release 1.0 is commit 9345872. A clean clone of it was built and judged by one command, `make signoff`, which laid out both levels to GDS, ran the sign-off command on the partition and then on the top (each with `--record`), and ran the project's own checks. `signoff run --release` then judged each level on the same build with a folder of its own, and `make handoff` and `make test-own-checks` ran on it last. Later commits add this record, the README's figures and the documents, and move the timer session code of the flat timing and top Liberty checks into one module, after which both checks and `make test-own-checks` were run again on this build (see "Own checks").
 
 The partition's layout is the one that the first closure judged (the same `final.def`). Its views are not: they are now timed on parasitics extracted as sign-off extracts them, so the top was laid out again on them, and its two history memories hang on different clock leaves (run record "Top Liberty view against flat timing").
 
@@ -140,7 +140,7 @@ Own checks
    PASS top liberty: no port arc of the view is faster than the flat run at SS, FF (tolerance 0.5 ps)
    PASS check-own: every own check passed
 
-The drop check's sums are 2.127% on VDD and 2.495% on VSS at 1.25 times the peak. The idle check read 1.498 mW for the top's own cells over the sustained window against sign-off's 1.527 mW (-1.9%), and 16.118 mW for `u_part0` against 16.159 mW (-0.3%). Idle, the top's own cells draw 1.129 mW (75.4%), 0.859 mW of it in their clock network, and each partition 0.612 mW (3.8%). Flat timing gave setup +13.5 ps (func, SS), hold +5.2 ps (func, FF) and shift setup +6,150.8 ps, the worst paths of the levels alone. The top Liberty check's tightest margins were -0.50 ps (SS) and -0.03 ps (FF), both at `scan_out[32]`, over 2,080 ports at each corner.
+The drop check's sums are 2.127% on VDD and 2.495% on VSS at 1.25 times the peak. The idle check read 1.498 mW for the top's own cells over the sustained window against sign-off's 1.527 mW (-1.9%), and 16.118 mW for `u_part0` against 16.159 mW (-0.3%). Idle, the top's own cells draw 1.129 mW (75.4%), 0.859 mW of it in their clock network, and each partition 0.612 mW (3.8%). Flat timing gave setup +13.5 ps (func, SS), hold +5.2 ps (func, FF) and shift setup +6,150.8 ps, the worst paths of the levels alone. The top Liberty check's tightest margins were -0.50 ps (SS) and -0.03 ps (FF), both at `scan_out[32]`, over 2,080 ports at each corner. After the timer session code of these two checks moved into `checks/sta_sessions.py`, both checks and `make test-own-checks` ran again on this build, with the sign-off runs of this build as inputs, and printed the same tables and verdict lines.
 
 Hand-off
 --------

@@ -40,7 +40,7 @@ The release runs (`signoff run --release`, where nothing may be open and the par
 
 Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +5.2 ps, hold at FF), the idle power, and the top's Liberty view against flat timing. The views are now timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`). The top was laid out again on the partition's new views, and its two history memories now hang on different clock leaves, which the clock slew limit required.
 
-Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree while the neighbour gives no minimum input delay. The top's hold slack is 5.2 ps, and the top Liberty check's tightest output arc is at its tolerance (-0.50 ps). In flat timing the partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a wider spread than the 12 ps of the layout before the partition's views changed. The top balances each partition's clock pin to within 10 ps of its target on the global routes, which allows 20 ps between pins, and routing widened it further. The top's own cells still idle at 75.4% of their sustained power, 0.86 of their 1.13 mW in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%. The own checks `checks/top_liberty.py` and `checks/flat_timing.py` repeat their argument and session code, and the top's RTL repeats its clock-gate enable register in three units.
+Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree while the neighbour gives no minimum input delay. The top's hold slack is 5.2 ps, and the top Liberty check's tightest output arc is at its tolerance (-0.50 ps). In flat timing the partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a wider spread than the 12 ps of the layout before the partition's views changed. The top balances each partition's clock pin to within 10 ps of its target on the global routes, which allows 20 ps between pins, and routing widened it further. The top's own cells still idle at 75.4% of their sustained power, 0.86 of their 1.13 mW in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%. The top's RTL repeats its clock-gate enable register in three units.
 
 At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
@@ -79,7 +79,7 @@ It runs the reference model's tests, the partition's flow through global placeme
 
 ## Release 1.0
 
-Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents only. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
+Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents, and move the timer session code that the flat timing and top Liberty checks each wrote out into one module (`checks/sta_sessions.py`); both checks and their bad-input tests were run again on the release build with that module, with the same results. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
 
 - Closed: everything in the table above but the items below. All own checks pass.
 - Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in) and the top's levels check (`tracker_top:levels`, waiting on it). At a release both levels end FAIL on these two.
