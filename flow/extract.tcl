@@ -1,6 +1,4 @@
-# Parasitics of a routed level from its DEF, extracted as sign-off extracts them: OpenROAD's extractor with
-# the platform's rules and each via layer's resistance. The rules hold no via resistance, and the router's
-# own extractor gives about 15% more capacitance and 2% less resistance than this one on the partition.
+# Parasitics of a routed level
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,7 +10,8 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
-# The platform's estimates give each via layer's resistance in kilohms; the technology takes ohms
+# Take each via layer's resistance from the platform's estimates, in kilohms there and ohms here. The rules
+# hold none, and sign-off sets the same values.
 set tech [ord::get_db_tech]
 set cuts 0
 set stream [open $platform/setRC.tcl]

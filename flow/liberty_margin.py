@@ -1,18 +1,11 @@
 #!/usr/bin/env python3
-"""Add a guard band to the setup checks of a block's Liberty view.
-
-A timing model looks its setup checks up in tables of slew, one level of models deep for every partition
-inside the block, and so misses the flat timing of its ports by a few picoseconds either way. The guard
-band moves every setup_rising and setup_falling value later by the margin, so that the view never gives an
-input more setup slack than flat timing does. Hold checks and delay arcs stay as the model wrote them, since
-a slower delay would hide hold misses.
-"""
+# Setup guard band of a Liberty view
 
 import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser = argparse.ArgumentParser(description="Move every setup check of a Liberty view later by a margin")
 parser.add_argument("liberty", help="view as the timing model wrote it")
 parser.add_argument("out", help="view with the guard band")
 parser.add_argument("--margin-ps", type=float, required=True, help="guard band added to every setup value")
@@ -31,6 +24,7 @@ if not unit:
     fail(f"{args.liberty} states no time_unit of 1ps or 1ns")
 margin = args.margin_ps if unit.group(1) == "ps" else args.margin_ps / 1000.0
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+BRACE = re.compile(r"[{}]")
 
 
 def shifted(match):
@@ -39,7 +33,7 @@ def shifted(match):
 
 
 def shift_values(group):
-    # Only the values of a constraint table move, never its indices
+    # Move only the values of a constraint table, never its indices
     head, body = group.group(1), group.group(2)
     body = re.sub(r"values\s*\((.*?)\)\s*;", lambda v: "values(" + NUMBER.sub(shifted, v.group(1)) + ");",
                   body, flags=re.S)
@@ -51,7 +45,7 @@ def timing_groups(text):
     for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
         depth, position = 1, match.end()
         while depth:
-            brace = re.compile(r"[{}]").search(text, position)
+            brace = BRACE.search(text, position)
             if brace is None:
                 fail("a timing group has no closing brace")
             depth += 1 if brace.group(0) == "{" else -1
@@ -59,6 +53,7 @@ def timing_groups(text):
         yield match.start(), position
 
 
+# Move the setup checks only. Hold checks and delay arcs stay as written, since a slower view hides hold misses.
 pieces, last, setups, tables = [], 0, 0, 0
 for start, end in timing_groups(text):
     group = text[start:end]

@@ -106,13 +106,14 @@ $(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(NUM_CORES) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
-# The routed partition's parasitics, extracted by OpenROAD as sign-off extracts them (flow/extract.tcl). The
-# views are timed on them, and the hand-off's SPEF of each corner is this one extraction, since the kit's
-# rules hold one process corner.
+# A routed level's parasitics from its DEF, extracted by OpenROAD as sign-off extracts them (flow/extract.tcl),
+# with the macros' LEFs ($(1)) and a log ($(2)). The views are timed on them, and the hand-off's SPEF of each
+# corner is this one extraction, since the kit's rules hold one process corner.
+EXTRACT_LEVEL = EXTRACT_LEFS="$(1)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(NUM_CORES) -no_init -exit \
+    flow/extract.tcl > $(2) 2>&1 || (tail -5 $(2); rm -f $@; exit 1)
+
 $(PART_DIR)/final.spef: $(PART_DIR)/final.def flow/extract.tcl
-	EXTRACT_LEFS="$(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
-	    openroad -threads $(NUM_CORES) -no_init -exit flow/extract.tcl > $(PART_DIR)/logs/12_extract.log 2>&1 \
-	    || (tail -5 $(PART_DIR)/logs/12_extract.log; rm -f $@; exit 1)
+	$(call EXTRACT_LEVEL,$(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef),$(PART_DIR)/logs/12_extract.log)
 
 $(PART_DIR)/views/$(DESIGN)_%.spef: $(PART_DIR)/final.spef
 	mkdir -p $(@D)

@@ -145,12 +145,9 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 # inside the top's. Hold checks and delay arcs get no band, since a slower view would hide hold misses.
 TOP_VIEW_SETUP_MARGIN := 3
 
-# The routed top's parasitics, extracted by OpenROAD as sign-off extracts them (flow/extract.tcl), for the
-# views and the hand-off's SPEF of each corner
+# The routed top's parasitics, for its views and the hand-off's SPEF of each corner
 $(TOP)/final.spef: $(TOP)/final.def $(TOP_PART_LEF) flow/extract.tcl
-	EXTRACT_LEFS="$(FLOW_HOME)/platforms/asap7/lef/$(TOP_MEMORY).lef $(TOP_PART_LEF)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -threads 8 -no_init -exit flow/extract.tcl \
-	    > $(TOP)/logs/11_extract.log 2>&1 || (tail -5 $(TOP)/logs/11_extract.log; rm -f $@; exit 1)
+	$(call EXTRACT_LEVEL,$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(TOP_PART_LEF),$(TOP)/logs/11_extract.log)
 
 $(TOP)/views/$(TOP_DESIGN)_%.spef: $(TOP)/final.spef
 	mkdir -p $(@D)
