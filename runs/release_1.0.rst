@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 9345872. A clean clone of it was built and judged by one command, `make signoff`, which laid out both levels to GDS, ran the sign-off command on the partition and then on the top (each with `--record`), and ran the project's own checks. `signoff run --release` then judged each level on the same build with a folder of its own, and `make handoff` and `make test-own-checks` ran on it last. Later commits add this record, the README's figures and the documents, and move the timer session code of the flat timing and top Liberty checks into one module, after which both checks and `make test-own-checks` were run again on this build (see "Own checks").
+Release 1.0 is commit 9345872. A clean clone of it was built and judged by one command, `make signoff`, which laid out both levels to GDS, ran the sign-off command on the partition and then on the top (each with `--record`), and ran the project's own checks. `signoff run --release` then judged each level on the same build with a folder of its own, and `make handoff` and `make test-own-checks` ran on it last. Later commits add this record, the README's figures and the documents, and move the timer session code of the flat timing and top Liberty checks into one module, after which both checks and `make test-own-checks` were run again on this build (see "Own checks"). Commit ccbc744 writes the two levels' extraction recipe once; rebuilt with it, both extractions differ from this build's only in their date line, and the views are byte-identical to those committed.
 
 The partition's layout is the one that the first closure judged (the same `final.def`). Its views are not: they are now timed on parasitics extracted as sign-off extracts them, so the top was laid out again on them, and its two history memories hang on different clock leaves (run record "Top Liberty view against flat timing").
 

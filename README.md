@@ -79,7 +79,7 @@ It runs the reference model's tests, the partition's flow through global placeme
 
 ## Release 1.0
 
-Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents, and move the timer session code that the flat timing and top Liberty checks each wrote out into one module (`checks/sta_sessions.py`); both checks and their bad-input tests were run again on the release build with that module, with the same results. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
+Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents, and move the timer session code that the flat timing and top Liberty checks each wrote out into one module (`checks/sta_sessions.py`); both checks and their bad-input tests were run again on the release build with that module, with the same results. One more commit writes the two levels' extraction recipe once, as a make function; rebuilt with it, both extractions differ from the release build's only in their date line, and the views are byte-identical. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
 
 - Closed: everything in the table above but the items below. All own checks pass.
 - Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in) and the top's levels check (`tracker_top:levels`, waiting on it). At a release both levels end FAIL on these two.
