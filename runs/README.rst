@@ -173,6 +173,28 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 0
      - idle 5.7% in all, top's own cells 1.33 of 1.70 mW
+   * - `mutants_1.6d.rst`
+     - 697b405
+     - partition
+     - mutant checks alone, sign-off 1.6d
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 and 18 of 20, all six survivors' proofs at 8 frames
+   * - `top_clock_slew.rst`
+     - 9a2c8c3, 425b9e9
+     - top
+     - laid out again on the partition's new views, timing checks of sign-off
+     - +34.7 (sign-off)
+     - 0
+     -
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - clock slew 65.6 ps at TT (limit 60), 54.9 ps with one memory to a leaf
    * - `liberty_views.rst`
      - 486b1f9, 9a2c8c3
      - top
