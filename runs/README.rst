@@ -174,7 +174,7 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - idle 5.7% in all, top's own cells 1.33 of 1.70 mW
    * - `mutants_1.6d.rst`
-     - 697b405
+     - 24003e4
      - partition
      - mutant checks alone, sign-off 1.6d
      -

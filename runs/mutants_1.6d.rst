@@ -2,7 +2,7 @@ Partition mutants with sign-off 1.6d
 ====================================
 
 The sign-off command on this machine is now 1.6d, so the partition's mutant checks ran again on their own
-(`--only mutants`, a folder of their own, commit 697b405's RTL, patience 4), to try the `tool:` row again.
+(`--only mutants`, a folder of their own, patience 4), on the files of commit 24003e4 before they were committed, to try the `tool:` row again.
 
 .. code-block:: text
 
