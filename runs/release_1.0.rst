@@ -185,7 +185,7 @@ The committed views in `views/` equal the package's: the rebuilt check of both w
 Continuous integration
 ----------------------
 
-`.ci/run` from a clean clone of commit 9345872, with HOME an empty folder, ended "ci: every step passed" in 812 s, beside the top's whole run of this build. From a clean clone of commit 82a8d85, which adds the records and the shared session module of the flat checks, it passed again in 882 s with nothing else running.
+`.ci/run` from a clean clone of commit 9345872, with HOME an empty folder, ended "ci: every step passed" in 812 s, beside the top's whole run of this build. From a clean clone of commit 82a8d85, which adds the records and the shared session module of the flat checks, it passed again in 882 s with nothing else running, and from one of commit f703f25, after the extraction recipe became one make function, in 853 s.
 
 Against the README
 ------------------

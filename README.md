@@ -61,7 +61,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit 82a8d85, with an empty HOME, passed in 14.7 minutes (882 s) here, and from one of the release commit 9345872 in 13.5 minutes (812 s), beside the top's whole sign-off run of the release build.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit f703f25, with an empty HOME, passed in 14.2 minutes (853 s) here (882 s at commit 82a8d85), and from one of the release commit 9345872 in 13.5 minutes (812 s), beside the top's whole sign-off run of the release build.
 
 | Target | Result |
 |---|---|
