@@ -192,30 +192,30 @@ expect_fail = if $(1) > $(TEST_OUT)/$(2).log 2>&1; then echo "$(2): passed on it
 test-own-checks: $(CHECKS_OUT)/cells/cells.v
 	@rm -rf $(TEST_OUT) && mkdir -p $(TEST_OUT)/rtl
 	@echo "four-state reset with the root gate's resets taken out"
-	@cp rtl/* $(TEST_OUT)/rtl/ && patch -s -p1 -d $(TEST_OUT) < tests/checks/fourstate_root_gate.patch
+	@cp rtl/* $(TEST_OUT)/rtl/ && patch -s -p1 -d $(TEST_OUT) < tests/cases/fourstate/root_gate.patch
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-fourstate CHECKS_OUT=$(TEST_OUT) \
 	    FOURSTATE_RTL=$(TEST_OUT)/rtl FOURSTATE_CASES="part.plain top.gates_off",fourstate,^FAIL fourstate)
 	@echo "scan with a chain tied low"
-	@$(call expect_fail,python3 checks/scan_chains.py trace --netlist tests/checks/scan/chain_cut.v --module tracker_part \
+	@$(call expect_fail,python3 checks/scan_chains.py trace --netlist tests/cases/scan/chain_cut.v --module tracker_part \
 	    --chains 8 --cells $(CHECKS_OUT)/cells/cells.v --out $(TEST_OUT)/scan_cut,scan_cut,^FAIL scan: .*cannot be traced)
 	@echo "scan with one flop's scan enable tied low"
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) scan-fixture CHECKS_OUT=$(CHECKS_OUT),scan_enable,^FAIL scan: .*do not shift)
 	@echo "SLVT share on a netlist with 60% SLVT"
-	@$(call expect_fail,python3 checks/vt_share.py --part tests/checks/vt/tracker_part.v --top tests/checks/vt/tracker_top.v,vt,^FAIL vt: SLVT share over)
+	@$(call expect_fail,python3 checks/vt_share.py --part tests/cases/vt/tracker_part.v --top tests/cases/vt/tracker_top.v,vt,^FAIL vt: SLVT share over)
 	@echo "IR drop on reports whose drops add to over the limit"
-	@$(call expect_fail,python3 checks/ir_drop.py --part tests/checks/ir/tracker_part --top tests/checks/ir/tracker_top \
+	@$(call expect_fail,python3 checks/ir_drop.py --part tests/cases/ir/tracker_part --top tests/cases/ir/tracker_top \
 	    --maps $(TEST_OUT)/ir,ir,^FAIL ir: worst rail)
 	@echo "IR drop on reports whose power is the whole run's average"
-	@$(call expect_fail,python3 checks/ir_drop.py --part tests/checks/ir/whole_run/tracker_part \
-	    --top tests/checks/ir/whole_run/tracker_top --maps $(TEST_OUT)/ir_whole,ir_whole,^FAIL ir: .*not at the peak)
+	@$(call expect_fail,python3 checks/ir_drop.py --part tests/cases/ir/whole_run/tracker_part \
+	    --top tests/cases/ir/whole_run/tracker_top --maps $(TEST_OUT)/ir_whole,ir_whole,^FAIL ir: .*not at the peak)
 	@echo "idle power with the sustained activity as the idle one"
 	@$(call expect_fail,PLATFORM_DIR=$(ASAP7) python3 checks/idle_power.py --out $(TEST_OUT)/power $(POWER_ARGS) \
 	    --sustain-activity $(POWER_OUT)/sustain.saif --idle-activity $(POWER_OUT)/sustain.saif,idle_power,^FAIL idle power: idle standard-cell power)
 	@echo "flat timing with the core period cut to 500 ps"
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
-	    FLAT_MODES=func=tests/checks/timing/tracker_top.func.short.sdc FLAT_CORNERS=SS,flat_timing,^FAIL flat timing: worst slack)
+	    FLAT_MODES=func=tests/cases/flat_timing/tracker_top.func.short.sdc FLAT_CORNERS=SS,flat_timing,^FAIL flat timing: worst slack)
 	@echo "top Liberty view with its output arcs 100 ps faster"
-	@python3 tests/checks/liberty/faster.py $(subst CORNER,slow,$(TOP_LIBERTY)) $(TEST_OUT)/tracker_top_slow.faster.lib
+	@python3 tests/cases/top_liberty/faster.py $(subst CORNER,slow,$(TOP_LIBERTY)) $(TEST_OUT)/tracker_top_slow.faster.lib
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-top-liberty CHECKS_OUT=$(TEST_OUT) \
 	    TOP_LIBERTY=$(TEST_OUT)/tracker_top_CORNER.faster.lib TOP_LIBERTY_CORNERS=SS=slow,top_liberty,^SS +[0-9]+ +[0-9]+ +-1[0-9][0-9]\.)
 	@grep -E "^FAIL top liberty: .* faster than the flat run" $(TEST_OUT)/top_liberty.log
@@ -223,5 +223,5 @@ test-own-checks: $(CHECKS_OUT)/cells/cells.v
 
 # The scan testbench on the fixture with a flop that never sees scan_en
 scan-fixture: $(CHECKS_OUT)/cells/cells.v
-	$(call scan_level,$(TEST_OUT)/scan_enable,--netlist tests/checks/scan/enable_cut.v --module tracker_part --chains 8,tests/checks/scan/enable_cut.v)
+	$(call scan_level,$(TEST_OUT)/scan_enable,--netlist tests/cases/scan/enable_cut.v --module tracker_part --chains 8,tests/cases/scan/enable_cut.v)
 	python3 checks/scan_chains.py judge --log $(TEST_OUT)/scan_enable/run.log --chains 8 --level tracker_part

@@ -134,8 +134,8 @@ test-flow-checks: $(PART)/7_detail_place.odb
 	! CHECK_ODB=$< MAX_ROUTING_LAYER=M7 CORE_ASPECT_RATIO=1.2 \
 	    $(LAYPNR) -log $(PART)/logs/test_check_floorplan.log flow/check_floorplan.tcl > /dev/null
 	grep -E "^FAIL" $(PART)/logs/test_check_floorplan.log
-	@echo "ci checks with tests/fixtures/tracker_part.bad.sdc must fail"
-	! $(call CHECK_RUN,$<,tests/fixtures/tracker_part.bad.sdc,$(PART)/logs/test_ci.log)
+	@echo "ci checks with tests/cases/flow_checks/tracker_part.bad.sdc must fail"
+	! $(call CHECK_RUN,$<,tests/cases/flow_checks/tracker_part.bad.sdc,$(PART)/logs/test_ci.log)
 	grep -E "^FAIL" $(PART)/logs/test_ci.log
 	! $(call SDC_WARNINGS,$(PART)/logs/test_ci.log)
 	@echo "flow checks failed on their bad inputs, as they must"
