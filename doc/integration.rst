@@ -429,7 +429,7 @@ The supply enters only at 39 flip-chip bumps of 16 um on a 50 um grid, three col
 
 The release run fed the grid from these bumps. The bump list is derived from the top's power grid, so a change of the grid moves it.
 
-The peak power is the power over the workload's sustained acquisition window, from `sustain_start_ns` to `sustain_end_ns` of the top testbench's workload run (390.1 to 3490.1 ns in the release run). The idle window runs from `idle_start_ns` to `idle_end_ns` (5195.1 to 7295.1 ns in the same run). Each memory counts at the specification's estimate (1 mW for each `fakeregfile_64x64`, 3 mW for the `fakeram7_64x256` and 1.5 mW for each `fakeram_256x64`), in place of the power tables of the placeholder views (specification, "Floorplan, power and budgets"). All figures are at TT.
+The peak power is the power over the workload's sustained acquisition window, from `sustain_start_ns` to `sustain_end_ns` of the top testbench's workload run (390.1 to 3490.1 ns in the release run). The idle window runs from `idle_start_ns` to `idle_end_ns` (5195.1 to 7295.1 ns in the same run). Each memory counts at the specification's estimate (1 mW for each `fakeregfile_64x64`, 3 mW for the `fakeram7_64x256` and 1.5 mW for each `fakeram_256x64`) in place of the power tables of the placeholder views, plus the leakage that the views keep (128.9 uW a memory) and the switching power of the nets that the memory drives (specification, "Floorplan, power and budgets"). In the release runs the partition's seven memories drew 10.24 mW against their estimates' 9 mW, and the top's two drew 3.26 mW against 3 mW. All figures are at TT.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ The block is not signed off. Two items are open, and the pending list holds each
    * - Item
      - Figure
      - Run
-   * - The memories are the platform's placeholder macros (`fakeregfile_64x64` and `fakeram7_64x256` in each partition, `fakeram_256x64` at the top). They have no layout and stay empty cells in the GDS, their timing is a typical view derated by 10%, and their power is the specification's estimate. A chip needs real memories of the same size and pins in their place.
+   * - The memories are the platform's placeholder macros (`fakeregfile_64x64` and `fakeram7_64x256` in each partition, `fakeram_256x64` at the top). They have no layout and stay empty cells in the GDS, their timing is a typical view derated by 10%, and their power is the specification's estimate plus the leakage and output switching of their views. A chip needs real memories of the same size and pins in their place.
      - 7 memories in each partition, 2 at the top
      - final layouts, release run
    * - The top's own cells still draw most of their sustained power while the block is idle. Most of it is the top's clock network, which keeps toggling to reach the partitions' clock pins, whose gates are inside the partitions. The block as a whole meets the specification's limit.

@@ -16,7 +16,7 @@ With `[power]` `from_ns` and `to_ns` set to the workload's `sustain_start_ns` an
            fail drop/VDD: 1.6617 % (at most 0.8), 11.6 mV at g_lane[1].u_lane.u_acc_ram.u_macro_3566 (20.061, 30.51)
            fail drop/VSS: 1.3983 % (at most 0.8), 9.79 mV at memory_clock_buffer_1 (19.98, 30.24)
 
-Of the 64.0 mW, 47.7 mW was in the memories: each register file drew 6.24 mW, the placeholder view's own tables (5.24 mW) plus the estimate of 1 mW that the limits add. The specification fixes the memories' power for the drop at its estimates, so sign-off now reads copies of the views without their power tables (`make macro-views`). The same layout then drew 26.5 mW, 9 mW of it in the memories.
+Of the 64.0 mW, 47.7 mW was in the memories: each register file drew 6.24 mW, the placeholder view's own tables (5.24 mW) plus the estimate of 1 mW that the limits add. The specification fixes the memories' power for the drop at its estimates, so sign-off now reads copies of the views without their power tables (`make macro-views`). The same layout then drew 26.5 mW, which holds the memories' 9 mW of estimates and what the copies of their views still give, their leakage and the switching of the nets they drive.
 
 Drop of the partition
 ---------------------

@@ -17,7 +17,7 @@ Figures come from release 1.0: `make signoff` on a clean clone of commit 9345872
 | Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
 | Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.77% (VDD) and 0.77% (VSS); top 0.94% and 1.22% | partition run, top run |
 | Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 2.13% on VDD, 2.50% on VSS | own check on both runs |
-| Power at the peak | none | partition 26.4 mW (9 mW of it the memories at the specification's estimates); top 110.4 mW with its partitions | partition run, top run |
+| Power at the peak | none | partition 26.4 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 110.4 mW with its partitions | partition run, top run |
 | Idle standard-cell power | 15% of sustained | 5.4% in all (3.58 of 66.02 mW): each partition 3.8%, the top's own cells 75.4% (1.13 of 1.50 mW) | own check on the release build |
 | SLVT share of cells | 32% | partition 15.9%, top 18.7%, 16.5% in all | own check on the final netlists |
 | Partition starting utilization | 54% | 54.0% (61.0% routed) | flow, partition run |
@@ -29,6 +29,8 @@ Figures come from release 1.0: `make signoff` on a clean clone of commit 9345872
 | Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
 | Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.50 ps (`scan_out[32]`, SS) | own check on the release build |
+
+The partition's seven memories draw 10.24 mW in the partition run, not the 9 mW of the specification's estimates (1 mW for each of the six register files and 3 mW for the tap memory). Sign-off adds each estimate to what the memory's view still gives once its power tables are removed. That is 128.9 uW of leakage for each memory (0.90 mW in all), and the switching power of the nets that the memory drives, which the timer books to their driver. The remaining 0.33 mW is taken to be that switching, because the top's two history memories, which the workload only writes in its window, come to their estimates and leakage within 0.001 mW (3.26 mW). These parts were worked out from the power figures of both runs and the idle check's standard-cell comparison in the release record, and from the memories' views, not read from sign-off's report of each instance.
 
 ## What is closed and what is open
 
