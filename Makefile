@@ -118,7 +118,7 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS := tracker_part tracker_top
 HANDOFF_WRITER := make handoff (make handoff-views copies it into views/)
 HANDOFF_TEXT_VIEWS := .lef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc .v
-HANDOFF_SPEF := _slow.spef _typical.spef _fast.spef
+HANDOFF_SPEF := .spef
 HANDOFF_COMMITTED := .lef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc .scan.toml
 HANDOFF_SUPPLY_V := 0.7
 IDLE_POWER_REPORTS := $(foreach level,tracker_top u_part0 u_part1 u_part2 u_part3,$(POWER_OUT)/power.idle.$(level).log)
@@ -150,7 +150,7 @@ define handoff_level_views
 	  python3 flow/handoff.py view build/$(1)/views/$(1)$$view $(HANDOFF)/$(1)/$(1)$$view \
 	      --written-by "$(HANDOFF_WRITER)" > /dev/null || exit 1; \
 	done
-	for view in $(HANDOFF_SPEF); do cp build/$(1)/views/$(1)$$view $(HANDOFF)/$(1)/ || exit 1; done
+	cp build/$(1)/views/$(1)$(HANDOFF_SPEF) $(HANDOFF)/$(1)/
 endef
 
 handoff-package: handoff-views-tracker_part handoff-views-tracker_top $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv \

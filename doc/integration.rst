@@ -487,6 +487,8 @@ Hand-off
 
 `make handoff` builds the hand-off package from the finished layouts of both levels: the views of both levels, a description of the scan chains, the bump list, and the power of each level and rail. Build it from the same commit as the layouts that you integrate.
 
+Each level comes with one SPEF (`tracker_part.spef`, `tracker_top.spef`), which serves every corner. The kit's extraction rules hold one process corner, so the parasitics at SS, TT and FF are the same, and the Liberty views of all three corners are timed on this one file. Read it at each corner that you time.
+
 Limitations and open items
 --------------------------
 

@@ -107,15 +107,15 @@ $(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl
 	    openroad -threads $(NUM_CORES) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
 # A routed level's parasitics from its DEF, extracted by OpenROAD as sign-off extracts them (flow/extract.tcl),
-# with the macros' LEFs ($(1)) and a log ($(2)). The views are timed on them, and the hand-off's SPEF of each
-# corner is this one extraction, since the kit's rules hold one process corner.
+# with the macros' LEFs ($(1)) and a log ($(2)). The views of every corner are timed on them, and the hand-off
+# carries them as the level's one SPEF for all corners, since the kit's rules hold one process corner.
 EXTRACT_LEVEL = EXTRACT_LEFS="$(1)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(NUM_CORES) -no_init -exit \
     flow/extract.tcl > $(2) 2>&1 || (tail -5 $(2); rm -f $@; exit 1)
 
 $(PART_DIR)/final.spef: $(PART_DIR)/final.def flow/extract.tcl
 	$(call EXTRACT_LEVEL,$(foreach macro,$(MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef),$(PART_DIR)/logs/12_extract.log)
 
-$(PART_DIR)/views/$(DESIGN)_%.spef: $(PART_DIR)/final.spef
+$(PART_DIR)/views/$(DESIGN).spef: $(PART_DIR)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -145,11 +145,11 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 # inside the top's. Hold checks and delay arcs get no band, since a slower view would hide hold misses.
 TOP_VIEW_SETUP_MARGIN := 3
 
-# The routed top's parasitics, for its views and the hand-off's SPEF of each corner
+# The routed top's parasitics, for its views and the hand-off's one SPEF
 $(TOP)/final.spef: $(TOP)/final.def $(TOP_PART_LEF) flow/extract.tcl
 	$(call EXTRACT_LEVEL,$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(TOP_PART_LEF),$(TOP)/logs/11_extract.log)
 
-$(TOP)/views/$(TOP_DESIGN)_%.spef: $(TOP)/final.spef
+$(TOP)/views/$(TOP_DESIGN).spef: $(TOP)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 

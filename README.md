@@ -87,7 +87,7 @@ Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it fro
 - Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in) and the top's levels check (`tracker_top:levels`, waiting on it). At a release both levels end FAIL on these two.
 - Not signed off: no whole run says SIGNOFF PASS.
 
-To rebuild everything, link `build/` to a cache folder and run `make signoff` (110 minutes here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, SPEF, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
+To rebuild everything, link `build/` to a cache folder and run `make signoff` (110 minutes here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, one SPEF for all corners, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
 
 ## Tools
 
