@@ -198,7 +198,7 @@ $(PART)/12_final.odb $(PART)/final.def $(PART)/final.v &: $(PART)/12_final.input
 	python3 flow/cell_mix.py $(PART)/final.v | tee $(PART)/reports/12_final.cells.rpt
 	head -5 $(PART)/reports/12_final.rpt
 
-# Hand-off views of the routed partition, one session for each corner: LEF, Liberty, SPEF, SDC, netlist
+# Hand-off views of the routed partition, one session for each corner: LEF, Liberty, SDC, netlist
 VIEWS := $(PART)/views
 VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(PART)/final.spef CORNER=$(1) \
     $(LAYPNR) -log $(PART)/logs/13_views.$(1).log flow/abstract.tcl > /dev/null

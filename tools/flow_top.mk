@@ -189,7 +189,7 @@ $(TOP)/final.gds: $(TOP)/final.gds.inputs
 	    || (grep -E "ERROR" $(TOP)/logs/final.gds.log; rm -f $@; exit 1)
 	grep -E "WARNING|ERROR|All LEF cells" $(TOP)/logs/final.gds.log || true
 
-# Hand-off views: the GDS and netlist, and for each corner the SPEF and Liberty of the top as a block,
+# Hand-off views: the GDS and netlist, and for each corner the Liberty of the top as a block,
 # each in a session of its own; the SDC and LEF come with the slow corner
 $(TOP)/views/$(TOP_DESIGN).gds: $(TOP)/final.gds
 	mkdir -p $(TOP)/views
