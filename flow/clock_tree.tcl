@@ -46,10 +46,30 @@ foreach macro $::env(MEMORIES) {
 }
 puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
 
+# Ask for an early clock at the registers that capture the input ports. The input ports have no minimum delay
+# beyond 0 at the mean clock arrival, and clocked at the mean these registers needed 2,370 hold buffers on
+# their port paths. Ask less of the window registers, which copy the observation holding register: clocked
+# at the mean they took 600 hold buffers behind it, and as early as the capture registers they made the tree
+# builder clock the rest of the partition 50 ps later. Each latency is an offset from the tree's own at the
+# slow corner, which the tool settings have the tree builder turn into skew.
+set early_registers {}
+foreach pin [get_fanout -from [get_ports $::env(EARLY_CLOCK_PORTS)] -endpoints_only -levels $::env(EARLY_CLOCK_LEVELS)] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [string match ICG* [get_property $inst ref_name]]} continue
+    if {[get_pins -quiet [get_full_name $inst]/CLK] ne ""} { dict set early_registers [get_full_name $inst] 1 }
+}
+set window_registers [lmap inst [get_cells $::env(WINDOW_CLOCK_REGISTERS)] { get_full_name $inst }]
+set early_pins [lmap name [dict keys $early_registers] { if {$name in $window_registers} continue; get_pins $name/CLK }]
+set window_pins [lmap name $window_registers { get_pins $name/CLK }]
+set_clock_latency $::env(EARLY_CLOCK_OFFSET) $early_pins
+set_clock_latency $::env(WINDOW_CLOCK_OFFSET) $window_pins
+puts "Early clock asked for [llength $early_pins] capture registers at $::env(EARLY_CLOCK_OFFSET) ps\
+    and [llength $window_pins] window registers at $::env(WINDOW_CLOCK_OFFSET) ps"
+
 # Build the tree on M5 with large buffers, gates not copied, skew bounded
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones {*}$::clock_tree_options
 
 # Centre of the core's M5 supply strap nearest to x. Each memory clock buffer draws about 50 uA at the
 # peak, and one halfway between two straps dropped 8.5 mV on the thin rails of the row it stands in.

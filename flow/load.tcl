@@ -27,6 +27,7 @@ foreach vt {R L SL} {
 foreach macro $::env(MEMORIES) {
     read_lef $platform/lef/$macro.lef
 }
+set extract_lefs [lmap macro $::env(MEMORIES) { string cat $platform/lef/$macro.lef }]
 set lib_corner [expr {[llength $corners] > 1 ? "SS" : $corner}]
 foreach vt {RVT LVT SLVT} {
     read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
@@ -50,8 +51,9 @@ proc load_stage {odb sdc} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Options of the hold repair that the tool settings may add
+# Options of the hold repair and the tree builder that the tool settings may add
 set ::hold_repair_options {}
+set ::clock_tree_options {}
 if {[file exists tools/hooks/part_repair.tcl]} { source tools/hooks/part_repair.tcl }
 
 # Summary of a stage in reports/STAGE.rpt: slack at each corner, the clocks, area
