@@ -52,10 +52,13 @@ puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
 # at the mean they took 600 hold buffers behind it, and as early as the capture registers they made the tree
 # builder clock the rest of the partition 50 ps later. Each latency is an offset from the tree's own at the
 # slow corner, which the tool settings have the tree builder turn into skew.
+# Leave out the registers that drive output ports, whose minimum output delay is 0 at the mean arrival too.
+set output_registers [lmap inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -levels 2] { get_full_name $inst }]
 set early_registers {}
 foreach pin [get_fanout -from [get_ports $::env(EARLY_CLOCK_PORTS)] -endpoints_only -levels $::env(EARLY_CLOCK_LEVELS)] {
     set inst [$pin instance]
     if {$inst eq "NULL" || [string match ICG* [get_property $inst ref_name]]} continue
+    if {[get_full_name $inst] in $output_registers} continue
     if {[get_pins -quiet [get_full_name $inst]/CLK] ne ""} { dict set early_registers [get_full_name $inst] 1 }
 }
 set window_registers [lmap inst [get_cells $::env(WINDOW_CLOCK_REGISTERS)] { get_full_name $inst }]
@@ -63,6 +66,7 @@ set early_pins [lmap name [dict keys $early_registers] { if {$name in $window_re
 set window_pins [lmap name $window_registers { get_pins $name/CLK }]
 set_clock_latency $::env(EARLY_CLOCK_OFFSET) $early_pins
 set_clock_latency $::env(WINDOW_CLOCK_OFFSET) $window_pins
+puts "Registers that drive output ports, left at the tree's latency: [llength $output_registers]"
 puts "Early clock asked for [llength $early_pins] capture registers at $::env(EARLY_CLOCK_OFFSET) ps\
     and [llength $window_pins] window registers at $::env(WINDOW_CLOCK_OFFSET) ps"
 
