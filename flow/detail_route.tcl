@@ -12,9 +12,7 @@ detailed_route -output_drc $violations -droute_time_limit $::env(DETAIL_ROUTE_TI
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 check_wiring
 
-# Save before extraction, which drops the router's patches
+# Save, and time on sign-off's extraction
 write_db $::env(RESULTS_DIR)/10_detail_route.odb
-write_def $::env(RESULTS_DIR)/10_detail_route.def
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_parasitics [signoff_parasitics $::env(RESULTS_DIR)/10_detail_route]
 write_stage_summary 10_detail_route

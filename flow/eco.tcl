@@ -17,8 +17,8 @@ proc router_markers {file} {
     return $count
 }
 
-# Count what is left
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Count what is left on sign-off's extraction
+read_parasitics [signoff_parasitics $output.start]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 file delete $violations
@@ -48,8 +48,7 @@ if {!$setup_short && !$hold_short && $markers == 0} {
     puts "ECO: [router_markers $violations] router violations after the repair"
 }
 
-# Save before extraction, which drops the router's patches
+# Save, and time on sign-off's extraction
 write_db $output.odb
-write_def $output.def
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_parasitics [signoff_parasitics $output]
 write_stage_summary 11_eco

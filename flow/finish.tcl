@@ -18,5 +18,5 @@ check_power_grid -net VSS
 write_db $::env(RESULTS_DIR)/12_final.odb
 write_def $::env(RESULTS_DIR)/final.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_parasitics [signoff_parasitics $::env(RESULTS_DIR)/12_final]
 write_stage_summary 12_final

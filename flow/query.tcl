@@ -42,3 +42,24 @@ proc remove_dead_drivers {net} {
 
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Extract the database as it stands the way sign-off does (flow/extract.tcl) and return the SPEF. The router's
+# own extraction gives about 15% more capacitance, so stages that time on it disagreed with sign-off.
+proc signoff_parasitics {stem} {
+    write_def $stem.def
+    set log $stem.extract.log
+    if {[catch {exec env EXTRACT_LEFS=$::extract_lefs EXTRACT_DEF=$stem.def EXTRACT_SPEF=$stem.spef \
+            openroad -threads $::env(NUM_CORES) -no_init -exit flow/extract.tcl >& $log}]} {
+        error "extraction of $stem.def failed, see $log"
+    }
+    return $stem.spef
+}
+
+# Read one SPEF at every loaded corner, since the kit's rules hold one process corner
+proc read_parasitics {spef} {
+    if {[llength $::corners] > 1} {
+        foreach corner $::corners { read_spef -corner $corner $spef }
+    } else {
+        read_spef $spef
+    }
+}

@@ -9,10 +9,7 @@ set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_
 detailed_route -output_drc $::env(TOP_ROUTE_DRC_REPORT) \
     -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
 
-# Save the routed design before extraction
+# Save the routed design, and time it on sign-off's extraction
 write_db $results/9_detail_route.odb
-write_def $results/9_detail_route.def
-
-# Time the routed design on extracted wires
-update_parasitics $::env(TOP_SDC_FUNC) extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/9_detail_route]
 report_stage 9_detail_route

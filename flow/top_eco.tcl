@@ -5,7 +5,6 @@ load_stage $results/9_detail_route.odb $::env(TOP_SDC_FUNC) 1
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
     -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-set rules $platform/rcx_patterns.rules
 
 # Read the worst slack of one side from the timer's report
 proc worst_slack {side} {
@@ -22,17 +21,97 @@ proc slew_violations {} {
     return $count
 }
 
-# Time the routed design on extracted wires
-update_parasitics $::env(TOP_SDC_FUNC) extract_parasitics -ext_model_file $rules -for_timing
+# Time the routed design on sign-off's extraction
+update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.start]
 report_stage 10_eco_start
+
+# Report each partition's clock pin against its target at both corners, the mean register arrival less the
+# partition's insertion delay, and return how late the partition's registers are at the slow and fast corner
+proc clock_pin_errors {label} {
+    set errors {}
+    foreach partition [instances_of $::env(TOP_PARTITION)] {
+        set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
+        set late {}
+        foreach corner {slow fast} insertion [list $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_INSERTION_FAST)] {
+            set target [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
+            set arrival [pin_rise_arrival $pin $corner]
+            lappend late [expr {$arrival - $target}]
+            puts [format "BALANCE %s %s %s: %.1f ps against %.1f ps" $label $pin $corner $arrival $target]
+        }
+        dict set errors $pin $late
+    }
+    return $errors
+}
+
+# Buffers that balance a pin, nearest the pin first: the global route's and this stage's, of one cell
+proc pin_delay_buffers {pin cell} {
+    set found {}
+    set net [[get_pins $pin] net]
+    while {1} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} break
+        set inst [$driver instance]
+        if {![regexp {_clock_(delay|eco|fine)} [get_full_name $inst]]} break
+        if {[get_property $inst ref_name] eq $cell} { lappend found [get_full_name $inst] }
+        set net [[get_pins [get_full_name $inst]/A] net]
+    }
+    return $found
+}
+
+# Balance the partitions' clock pins on sign-off's extraction, at both corners. The global route balanced
+# them on estimated wires at the slow corner alone, and in release 1.0 sign-off's extraction put them 30 ps
+# apart. For each pin, take out or add clock buffers and add small ones so that the partition's registers
+# come nearest to the top's at the worse of the two corners, route the change and measure again.
+lassign $::env(TOP_ECO_CLOCK_BUFFER_DELAY) big_slow big_fast
+lassign $::env(TOP_ECO_CLOCK_FINE_DELAY) fine_slow fine_fast
+set big_cell $::env(TOP_CTS_BUFFER)
+set fine_cell $::env(TOP_ECO_CLOCK_FINE_BUFFER)
+for {set round 1} {$round <= 2} {incr round} {
+    set changed 0
+    global_route -start_incremental
+    dict for {pin late} [clock_pin_errors "round $round"] {
+        lassign $late late_slow late_fast
+        set bigs [pin_delay_buffers $pin $big_cell]
+        set fines [pin_delay_buffers $pin $fine_cell]
+        set best {}
+        for {set big -[llength $bigs]} {$big <= 4} {incr big} {
+            for {set fine -[llength $fines]} {$fine <= 3} {incr fine} {
+                set slow [expr {$late_slow + $big * $big_slow + $fine * $fine_slow}]
+                set fast [expr {$late_fast + $big * $big_fast + $fine * $fine_fast}]
+                set cost [expr {max(abs($slow), abs($fast)) + 0.5 * (abs($big) + abs($fine))}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $big $fine $slow $fast] }
+            }
+        }
+        lassign $best cost big fine slow fast
+        set name [lindex [split $pin /] 0]
+        foreach {count cell buffers suffix} [list $big $big_cell $bigs eco $fine $fine_cell $fines fine] {
+            for {set index 0} {$index < -$count} {incr index} { remove_buffers [get_cells [lindex $buffers $index]] }
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name ${name}_clock_$suffix -net_name ${name}_clock_$suffix
+            }
+            incr changed [expr {abs($count)}]
+        }
+        puts [format "BALANCE round %d %s: %+d clock buffers, %+d small ones, expected %+.1f ps slow, %+.1f ps fast" \
+            $round $pin $big $fine $slow $fast]
+    }
+    if {$changed == 0} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
+        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
+    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.balance_$round]
+}
+clock_pin_errors balanced
+report_stage 10_eco_balanced
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slews [slew_violations]
 
 # Repair in rounds until setup meets its margin, hold meets, and no pin is over its slew limit: open the
-# global routes, repair, legalize, route the changed nets, save before extraction, which drops the router's
-# patches, and time again. The margin covers the difference between this extraction and sign-off's, which
-# read a routed top 4.3 ps worse than here on one port path.
+# global routes, repair, legalize, route the changed nets, save, and time again.
 set margin $::env(TOP_ECO_SETUP_MARGIN)
 set round 0
 while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_ROUNDS)} {
@@ -50,7 +129,7 @@ while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_
     detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
         -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
     write_db $results/10_eco.odb
-    update_parasitics $::env(TOP_SDC_FUNC) extract_parasitics -ext_model_file $rules -for_timing
+    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco]
     report_stage 10_eco_round_$round
     set setup [worst_slack -max]
     set hold [worst_slack -min]
@@ -58,9 +137,8 @@ while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_
 }
 
 if {$round == 0} {
-    puts "ECO: nothing to fix (setup $setup ps, hold $hold ps, $slews slew violations); the routed design passes through unchanged"
-    file copy -force $results/9_detail_route.odb $results/10_eco.odb
-    file mtime $results/10_eco.odb [clock seconds]
+    puts "ECO: nothing to repair (setup $setup ps, hold $hold ps, $slews slew violations)"
+    write_db $results/10_eco.odb
 } elseif {$setup < $margin || $hold < 0 || $slews > 0} {
     puts "ECO: still missing after $round rounds (setup $setup ps, hold $hold ps, $slews slew violations)"
 } else {

@@ -11,6 +11,7 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/$::env(TOP_MEMORY).lef
 read_lef $::env(TOP_PART_LEF)
+set extract_lefs [list $platform/lef/$::env(TOP_MEMORY).lef $::env(TOP_PART_LEF)]
 
 # Read the cells, the memory and the partition at each corner, slow alone unless TOP_CORNERS names more
 set corner_names {slow SS typical TT fast FF}
@@ -56,11 +57,12 @@ proc update_parasitics {sdc args} {
     {*}$args
 }
 
-# Rise arrival of a clock pin at one corner, the latest over the paths that reach it
+# Rise arrival of a clock pin at one corner, midway between its early and late arrival as the mean register
+# arrival counts it. The late arrival alone stood 15 ps after flat timing's figure at the slow corner.
 proc pin_rise_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
-    if {![regexp {\^\)\s+r\s+[-0-9.]+:([-0-9.]+)} $text -> arrival]} { error "no rise arrival at $pin: $text" }
-    return $arrival
+    if {![regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rise arrival at $pin: $text" }
+    return [expr {($early + $late) / 2.0}]
 }
 
 # Clock each partition's pin the partition's insertion delay before the top's registers, so that the port

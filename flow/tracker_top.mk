@@ -93,12 +93,18 @@ TOP_MIN_CLOCK_LAYER := M4
 TOP_ROUTING_ADJUSTMENT := 0.25
 
 # ECO on the routed design
-# Balance of the partitions' clock pins on the global routes: the view's insertion delay at the slow corner
-# (242 to 274 ps on its shortest paths and 292 to 324 ps on its longest, by input slew), taken at the middle
+# Balance of the partitions' clock pins: the time from a partition's clock pin to the mean clock arrival at its
+# registers, at the slow and the fast corner, as flat timing of the top finds it on sign-off's extraction
 TOP_PARTITION_CLOCK_PIN := clk_core
-TOP_PARTITION_INSERTION := 280
+TOP_PARTITION_INSERTION := 253
+TOP_PARTITION_INSERTION_FAST := 144
 TOP_PARTITION_BALANCE_STEP := 10
 TOP_ECO_ROUNDS := 3
+# Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, on
+# the routed top, and of the small buffer that the ECO adds for finer steps
+TOP_ECO_CLOCK_BUFFER_DELAY := 22 13
+TOP_ECO_CLOCK_FINE_BUFFER := BUFx4f_ASAP7_75t_L
+TOP_ECO_CLOCK_FINE_DELAY := 12 7
 TOP_ECO_SETUP_MARGIN := 5
 
 # Finishing and views
