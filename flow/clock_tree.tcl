@@ -61,6 +61,9 @@ foreach pin [get_fanout -from [get_ports $::env(EARLY_CLOCK_PORTS)] -endpoints_o
     if {[get_full_name $inst] in $output_registers} continue
     if {[get_pins -quiet [get_full_name $inst]/CLK] ne ""} { dict set early_registers [get_full_name $inst] 1 }
 }
+foreach inst [get_cells $::env(EARLY_CLOCK_REGISTERS)] {
+    dict set early_registers [get_full_name $inst] 1
+}
 set window_registers [lmap inst [get_cells $::env(WINDOW_CLOCK_REGISTERS)] { get_full_name $inst }]
 set early_pins [lmap name [dict keys $early_registers] { if {$name in $window_registers} continue; get_pins $name/CLK }]
 set window_pins [lmap name $window_registers { get_pins $name/CLK }]

@@ -65,10 +65,11 @@ export ROOT_CLOCK_GATE_GAP := 1.0
 export CTS_WIRE_LAYER := M5
 export CTS_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
-# Registers clocked ahead of the tree at the slow corner: those within five cells of these ports, and the
-# window registers behind them (flow/README.rst, "Clock tree")
+# Registers clocked ahead of the tree at the slow corner: those within five cells of these ports, the spacing
+# counter that obs_valid reaches through more, and the window registers (flow/README.rst, "Clock tree")
 export EARLY_CLOCK_PORTS := obs_* jones_* cfg_* rst_n
 export EARLY_CLOCK_LEVELS := 5
+export EARLY_CLOCK_REGISTERS := spacing*
 export EARLY_CLOCK_OFFSET := -65
 export WINDOW_CLOCK_REGISTERS := window0* window1*
 export WINDOW_CLOCK_OFFSET := -35
