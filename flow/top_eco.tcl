@@ -104,6 +104,44 @@ for {set round 1} {$round <= 2} {incr round} {
         -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
     update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.balance_$round]
 }
+
+# Trim each pin by the size of the balancing buffer nearest to it, which moves it by a few ps where the
+# buffers above move it by 21 ps or more. Sizes are tried on the standing wires and the best one kept.
+set targets {}
+foreach corner {slow fast} insertion [list $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_INSERTION_FAST)] {
+    dict set targets $corner [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
+}
+proc pin_error {pin targets} {
+    set worst 0.0
+    dict for {corner target} $targets {
+        set worst [expr {max($worst, abs([pin_rise_arrival $pin $corner] - $target))}]
+    }
+    return $worst
+}
+set trimmed 0
+foreach partition [instances_of $::env(TOP_PARTITION)] {
+    set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
+    set buffer [lindex [concat [pin_delay_buffers $pin $big_cell] [pin_delay_buffers $pin $fine_cell]] 0]
+    if {$buffer eq ""} continue
+    set start [get_property [get_cells $buffer] ref_name]
+    set best [list [pin_error $pin $targets] $start]
+    foreach cell $::env(TOP_ECO_CLOCK_TRIM_CELLS) {
+        replace_cell [get_cells $buffer] $cell
+        set error [pin_error $pin $targets]
+        if {$error < [lindex $best 0]} { set best [list $error $cell] }
+    }
+    replace_cell [get_cells $buffer] [lindex $best 1]
+    if {[lindex $best 1] ne $start} { incr trimmed }
+    puts [format "BALANCE trim %s: %s from %s to %s, worse corner %.1f ps off" $pin $buffer $start {*}[lreverse $best]]
+}
+if {$trimmed} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
+        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
+    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.trim]
+}
 clock_pin_errors balanced
 report_stage 10_eco_balanced
 set setup [worst_slack -max]

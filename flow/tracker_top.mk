@@ -94,17 +94,22 @@ TOP_ROUTING_ADJUSTMENT := 0.25
 
 # ECO on the routed design
 # Balance of the partitions' clock pins: the time from a partition's clock pin to the mean clock arrival at its
-# registers, at the slow and the fast corner, as flat timing of the top finds it on sign-off's extraction
+# registers, at the slow and the fast corner. Flat timing of the top on sign-off's extraction put the registers
+# 250.4 and 144.5 ps behind the first cell inside the pin, which the ECO saw 3.6 and 2.4 ps after the pin.
 TOP_PARTITION_CLOCK_PIN := clk_core
-TOP_PARTITION_INSERTION := 253
-TOP_PARTITION_INSERTION_FAST := 144
+TOP_PARTITION_INSERTION := 247
+TOP_PARTITION_INSERTION_FAST := 142
 TOP_PARTITION_BALANCE_STEP := 10
 TOP_ECO_ROUNDS := 3
-# Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, on
-# the routed top, and of the small buffer that the ECO adds for finer steps
-TOP_ECO_CLOCK_BUFFER_DELAY := 22 13
+# Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, and
+# of a small one, as the routed top measured them. The small one costs as much at the slow corner but less
+# at the fast one, so together they move the two corners apart.
+TOP_ECO_CLOCK_BUFFER_DELAY := 22.2 13.3
 TOP_ECO_CLOCK_FINE_BUFFER := BUFx4f_ASAP7_75t_L
-TOP_ECO_CLOCK_FINE_DELAY := 12 7
+TOP_ECO_CLOCK_FINE_DELAY := 20.8 11.3
+# Sizes that the ECO tries for the balancing buffer nearest each pin
+TOP_ECO_CLOCK_TRIM_CELLS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_ECO_SETUP_MARGIN := 5
 
 # Finishing and views
