@@ -5,8 +5,8 @@
 TOP_RUN := TOP_RESULTS=$(TOP) TOP_DESIGN=$(TOP_DESIGN) TOP_NETLIST=$(TOP_NETLIST) \
     TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_LIB=$(TOP_PART_LIB) TOP_MEMORY=$(TOP_MEMORY) \
     TOP_PARTITION=$(TOP_PARTITION) TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
-    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=8
-TOP_LAYPNR := $(TOP_RUN) laypnr -threads 8 -no_splash -exit
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES)
+TOP_LAYPNR := $(TOP_RUN) laypnr -threads $(NUM_CORES) -no_splash -exit
 TOP_COMMON := flow/top_load.tcl flow/query.tcl $(wildcard tools/hooks/top_repair.tcl)
 
 # The settings each stage reads
