@@ -24,14 +24,22 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double([[ord::get_db_block
 set east_offset [expr {$core_width - $::env(TOP_PDN_M5_EAST_INSET) - 2 * $::env(TOP_PDN_M5_WIDTH) - $::env(TOP_PDN_M5_SPACING)}]
 add_pdn_stripe -grid core -layer M5 -width $::env(TOP_PDN_M5_WIDTH) -spacing $::env(TOP_PDN_M5_SPACING) \
     -pitch $::env(TOP_PDN_M5_PITCH) -offset $east_offset -number_of_straps 2
-# Add one M5 pair just east of the partitions. The straps of the spine stop at the partitions' east edge,
-# and the strip of boundary registers and clock buffers beside them was fed from its east end only.
+# Add one M5 pair over the west end of the rows beside the partitions. The straps of the spine stop at the
+# partitions' east edge, and the strip of boundary registers and clock buffers beside them was fed from its
+# east end only. The pair is measured from the rows, not from the partitions: a pair in the partitions' halo
+# has no rails under it and reached the rails of the channels alone.
 set partition_east 0
 foreach partition [instances_of $::env(TOP_PARTITION)] {
     set partition_east [expr {max($partition_east, [[$partition getBBox] xMax])}]
 }
-set partition_offset [expr {($partition_east - [$core xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron]) \
-    + $::env(TOP_PDN_M5_PARTITION_GAP)}]
+set rows_west ""
+foreach row [[ord::get_db_block] getRows] {
+    set row_west [[$row getBBox] xMin]
+    if {$row_west >= $partition_east && ($rows_west eq "" || $row_west < $rows_west)} { set rows_west $row_west }
+}
+if {$rows_west eq ""} { error "no rows east of the partitions" }
+set partition_offset [expr {($rows_west - [$core xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron]) \
+    + $::env(TOP_PDN_M5_ROW_INSET)}]
 add_pdn_stripe -grid core -layer M5 -width $::env(TOP_PDN_M5_WIDTH) -spacing $::env(TOP_PDN_M5_SPACING) \
     -pitch $::env(TOP_PDN_M5_PITCH) -offset $partition_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width $::env(TOP_PDN_M6_WIDTH) -spacing $::env(TOP_PDN_M6_SPACING) \

@@ -52,7 +52,7 @@ TOP_PDN_M9_WIDTH := 1.8
 TOP_PDN_M9_PITCH := 6.0
 TOP_PDN_OFFSET := 2.0
 TOP_PDN_M5_EAST_INSET := 0.5
-TOP_PDN_M5_PARTITION_GAP := 0.5
+TOP_PDN_M5_ROW_INSET := 0.2
 TOP_PDN_M6_M7_CUT_PITCH := 0.078
 TOP_PDN_M8_M9_CUT_PITCH := 0.114
 TOP_PDN_MACRO_M5_PITCH := 2.16
@@ -145,8 +145,10 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 # inside the top's. Hold checks and delay arcs get no band, since a slower view would hide hold misses.
 TOP_VIEW_SETUP_MARGIN := 3
 
-# The routed top's parasitics, for its views and the hand-off's SPEF of each corner
-$(TOP)/final.spef: $(TOP)/final.def $(TOP_PART_LEF) flow/extract.tcl
+# The routed top's parasitics, for its views and the hand-off's SPEF of each corner. The partition's LEF is
+# no prerequisite, because its rule would start the partition's flow, whose stamps hold NUM_CORES. The
+# floorplan's stamp hashes it, so a new LEF still redoes the top and this extraction.
+$(TOP)/final.spef: $(TOP)/final.def flow/extract.tcl
 	$(call EXTRACT_LEVEL,$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(TOP_PART_LEF),$(TOP)/logs/11_extract.log)
 
 $(TOP)/views/$(TOP_DESIGN)_%.spef: $(TOP)/final.spef
