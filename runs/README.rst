@@ -228,3 +228,14 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 0
      - 6,450 um2 cells, 77%, drop 1.22%
+   * - `top_vss_hotspot.rst`
+     - 37fe1d9
+     - top
+     - make synthesis-top top NUM_CORES=4, sign-off's power, ir, slack, clocks and electrical checks
+     - +31.2 (sign-off)
+     - 0
+     - +6129 (sign-off)
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 77%, drop 0.91% (VSS, at u_part2's pin)
