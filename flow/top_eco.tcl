@@ -43,7 +43,7 @@ proc clock_pin_errors {label} {
     return $errors
 }
 
-# Buffers that balance a pin, nearest the pin first: the global route's and this stage's, of one cell
+# Buffers that balance a pin, nearest the pin first: the global route's and this stage's, of one cell or any
 proc pin_delay_buffers {pin cell} {
     set found {}
     set net [[get_pins $pin] net]
@@ -52,7 +52,7 @@ proc pin_delay_buffers {pin cell} {
         if {$driver eq ""} break
         set inst [$driver instance]
         if {![regexp {_clock_(delay|eco|fine)} [get_full_name $inst]]} break
-        if {[get_property $inst ref_name] eq $cell} { lappend found [get_full_name $inst] }
+        if {$cell eq "" || [get_property $inst ref_name] eq $cell} { lappend found [get_full_name $inst] }
         set net [[get_pins [get_full_name $inst]/A] net]
     }
     return $found
@@ -105,8 +105,9 @@ for {set round 1} {$round <= 2} {incr round} {
     update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.balance_$round]
 }
 
-# Trim each pin by the size of the balancing buffer nearest to it, which moves it by a few ps where the
-# buffers above move it by 21 ps or more. Sizes are tried on the standing wires and the best one kept.
+# Trim each pin by the sizes of its balancing buffers, one buffer at a time from the pin back, which moves it
+# by a few ps each where the buffers above move it by 21 ps or more. Sizes are tried on the standing wires
+# and the best one kept.
 set targets {}
 foreach corner {slow fast} insertion [list $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_INSERTION_FAST)] {
     dict set targets $corner [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
@@ -121,18 +122,18 @@ proc pin_error {pin targets} {
 set trimmed 0
 foreach partition [instances_of $::env(TOP_PARTITION)] {
     set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
-    set buffer [lindex [concat [pin_delay_buffers $pin $big_cell] [pin_delay_buffers $pin $fine_cell]] 0]
-    if {$buffer eq ""} continue
-    set start [get_property [get_cells $buffer] ref_name]
-    set best [list [pin_error $pin $targets] $start]
-    foreach cell $::env(TOP_ECO_CLOCK_TRIM_CELLS) {
-        replace_cell [get_cells $buffer] $cell
-        set error [pin_error $pin $targets]
-        if {$error < [lindex $best 0]} { set best [list $error $cell] }
+    foreach buffer [pin_delay_buffers $pin ""] {
+        set start [get_property [get_cells $buffer] ref_name]
+        set best [list [pin_error $pin $targets] $start]
+        foreach cell $::env(TOP_ECO_CLOCK_TRIM_CELLS) {
+            replace_cell [get_cells $buffer] $cell
+            set error [pin_error $pin $targets]
+            if {$error < [lindex $best 0] - 0.1} { set best [list $error $cell] }
+        }
+        replace_cell [get_cells $buffer] [lindex $best 1]
+        if {[lindex $best 1] ne $start} { incr trimmed }
+        puts [format "BALANCE trim %s: %s from %s to %s, worse corner %.1f ps off" $pin $buffer $start {*}[lreverse $best]]
     }
-    replace_cell [get_cells $buffer] [lindex $best 1]
-    if {[lindex $best 1] ne $start} { incr trimmed }
-    puts [format "BALANCE trim %s: %s from %s to %s, worse corner %.1f ps off" $pin $buffer $start {*}[lreverse $best]]
 }
 if {$trimmed} {
     global_route -start_incremental
@@ -148,17 +149,18 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slews [slew_violations]
 
-# Repair in rounds until setup meets its margin, hold meets, and no pin is over its slew limit: open the
+# Repair in rounds until setup and hold meet their margins and no pin is over its slew limit: open the
 # global routes, repair, legalize, route the changed nets, save, and time again.
 set margin $::env(TOP_ECO_SETUP_MARGIN)
 set round 0
-while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_ROUNDS)} {
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+while {($setup < $margin || $hold < $hold_margin || $slews > 0) && $round < $::env(TOP_ECO_ROUNDS)} {
     incr round
     puts "ECO round $round: setup $setup ps, hold $hold ps, $slews pins over their slew limit; repairing on the routed design"
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
     unset_dont_use $::env(TOP_HOLD_CELLS)
-    repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
     set_dont_use $::env(TOP_HOLD_CELLS)
     repair_design_both_modes
     guide_west_buffers
@@ -177,7 +179,7 @@ while {($setup < $margin || $hold < 0 || $slews > 0) && $round < $::env(TOP_ECO_
 if {$round == 0} {
     puts "ECO: nothing to repair (setup $setup ps, hold $hold ps, $slews slew violations)"
     write_db $results/10_eco.odb
-} elseif {$setup < $margin || $hold < 0 || $slews > 0} {
+} elseif {$setup < $margin || $hold < $hold_margin || $slews > 0} {
     puts "ECO: still missing after $round rounds (setup $setup ps, hold $hold ps, $slews slew violations)"
 } else {
     puts "ECO: met after $round rounds (setup $setup ps, hold $hold ps, $slews slew violations)"

@@ -93,12 +93,12 @@ TOP_MIN_CLOCK_LAYER := M4
 TOP_ROUTING_ADJUSTMENT := 0.25
 
 # ECO on the routed design
-# Balance of the partitions' clock pins: the time from a partition's clock pin to the mean clock arrival at its
-# registers, at the slow and the fast corner. Flat timing of the top on sign-off's extraction put the registers
-# 250.4 and 144.5 ps behind the first cell inside the pin, which the ECO saw 3.6 and 2.4 ps after the pin.
+# Balance of the partitions' clock pins: the time from a partition's clock pin, as the ECO measures it, to the
+# mean clock arrival at the partition's registers in flat timing of the top, at the slow and the fast corner
+# (240.7 to 243.3 and 138.0 to 139.5 ps on sign-off's extraction of the release 1.1 layouts)
 TOP_PARTITION_CLOCK_PIN := clk_core
-TOP_PARTITION_INSERTION := 247
-TOP_PARTITION_INSERTION_FAST := 142
+TOP_PARTITION_INSERTION := 242
+TOP_PARTITION_INSERTION_FAST := 139
 TOP_PARTITION_BALANCE_STEP := 10
 TOP_ECO_ROUNDS := 3
 # Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, and
@@ -111,6 +111,10 @@ TOP_ECO_CLOCK_FINE_DELAY := 20.8 11.3
 TOP_ECO_CLOCK_TRIM_CELLS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_ECO_SETUP_MARGIN := 5
+# Hold margin of the ECO. Flat timing of the top read hold from the top's scan ports into a partition's chain
+# 8.4 ps worse than the top alone does through the partition's view (-0.2 against +8.2 ps, fast corner): the
+# view holds the partition's clock latency without the 5% late derate that flat timing puts on it.
+TOP_ECO_HOLD_MARGIN := 14
 
 # Finishing and views
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
