@@ -48,10 +48,11 @@ puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
 
 # Ask for an early clock at the registers that capture the input ports. The input ports have no minimum delay
 # beyond 0 at the mean clock arrival, and clocked at the mean these registers needed 2,370 hold buffers on
-# their port paths. Ask less of the window registers, which copy the observation holding register: clocked
-# at the mean they took 600 hold buffers behind it, and as early as the capture registers they made the tree
-# builder clock the rest of the partition 50 ps later. Each latency is an offset from the tree's own at the
-# slow corner, which the tool settings have the tree builder turn into skew.
+# their port paths. The port skew limit keeps them within 44.4 ps of the mean (flow/README.rst). Ask less of
+# the window registers, which copy the observation holding register: clocked at the mean they took 600 hold
+# buffers behind it, and asked for 65 ps they made the tree builder clock the rest of the partition 50 ps
+# later. Each latency is an offset from the tree's own at the slow corner, which the tool settings have the
+# tree builder turn into skew.
 # Leave out the registers that drive output ports, whose minimum output delay is 0 at the mean arrival too.
 set output_registers [lmap inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -levels 2] { get_full_name $inst }]
 set early_registers {}
