@@ -94,11 +94,12 @@ TOP_ROUTING_ADJUSTMENT := 0.25
 
 # ECO on the routed design
 # Balance of the partitions' clock pins: the time from a partition's clock pin, as the ECO measures it, to the
-# mean clock arrival at the partition's registers in flat timing of the top, at the slow and the fast corner
-# (240.7 to 243.3 and 138.0 to 139.5 ps on sign-off's extraction of the release 1.1 layouts)
+# mean clock arrival at the partition's registers in flat timing of the top, at the slow and the fast corner.
+# Flat timing gave 240.7 to 243.3 and 138.0 to 139.5 ps on a partition whose own insertion was 3.0 and 1.7 ps
+# longer than this one's (flow/README_top.rst).
 TOP_PARTITION_CLOCK_PIN := clk_core
-TOP_PARTITION_INSERTION := 242
-TOP_PARTITION_INSERTION_FAST := 139
+TOP_PARTITION_INSERTION := 239
+TOP_PARTITION_INSERTION_FAST := 137
 TOP_PARTITION_BALANCE_STEP := 10
 TOP_ECO_ROUNDS := 3
 # Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, and
