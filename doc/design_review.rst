@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by engineers who had no part in it and who were given only the requirements and the plan. Each finding below was shown with a concrete failing case and has been fixed in the specification. A second reading of the plan added findings S1 to S5, and a reading of the first full pass added C1 to C6. The last column names the test, run or check that covers each finding, as it stands in the repository.
+The architecture plan was reviewed against the requirements before design work. Each finding below was shown with a concrete failing case and has been fixed in the specification or the layout. A second reading of the plan added findings S1 to S5, a reading of the first full pass added C1 to C6, and a reading of release 1.0 added C7 to C9. The last column names the test, run or check that covers each finding, as it stands in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +106,24 @@ The architecture plan was reviewed before design work by engineers who had no pa
      - Hold repair added 4,610 buffers to the partition (3,596 counted at the first reading), mostly on input ports and scan links.
      - medium
      - Scan chains restitched leaf by leaf after the tree, hold repair first on the global routes, and no padding of ends that already meet the margin. The input ports' class stays, because its registers are clocked after the mean arrival behind their gates and the neighbour gives no minimum delay.
-     - Run "Drop at the peak and hold repair" (4,610 to 2,953 in the partition, 3,532 to 578 at the top). Run "Release 1.0" (2,953 in the partition and 439 at the top, laid out again on the partition's views timed on sign-off's extraction).
+     - Run "Drop at the peak and hold repair" (4,610 to 2,953 in the partition, 3,532 to 578 at the top). Run "Release 1.0" (2,953 in the partition and 439 at the top, laid out again on the partition's views timed on sign-off's extraction). In release 1.1 the input ports' class is cut in the clock tree: the registers that capture the ports are clocked ahead of the tree (row C7), and the partition's hold buffers fell to 1,565, 983 of them on port paths (run "Release 1.1").
    * - C6
      - At a release an extra bench does not count and nothing may be open, and the record of figures had never been compared.
      - medium
      - The release runs of both levels are recorded with their verdicts, and the whole runs record their figures in runs/signoff.csv.
      - Run "Release 1.0".
+   * - C7
+     - The partition's input capture registers sat at the end of a 286 ps tree (slow corner), at the mean clock arrival that the ports' minimum delay of 0 counts from, and 2,389 of its 2,953 hold buffers padded their port paths. The ungated branches were padded to the gated ones with chains of single-fanout buffers, and the clock network drew 3.48 mW of the partition's 26.4 mW.
+     - medium
+     - The clock tree stage asks for a latency 45 ps below the tree's at the registers within five cells of the input ports and at the spacing counter, and 35 ps below it at the window registers, and the tree builder builds it as skew. Registers that drive output ports are left out. The specification's port skew limit (44.4 ps) bounds the offset: 65 ps cut the port paths' buffers to 415 but failed it.
+     - Run "Release 1.1" (capture registers 24 to 35 ps before the mean at the slow corner, mean arrival 286.0 to 257.6 ps, clock buffers 317 to 234, clock power 3.48 to 2.93 mW, port-path hold buffers 2,389 to 983, short of the 80% cut asked).
+   * - C8
+     - The flow's routed stages timed on the router's own extraction, about 15% more capacitance than sign-off's, and the top balanced the partitions' clock pins on global-route estimates. Sign-off put the pins at 217 to 247 ps where the flow had 270 to 288 ps, and in flat timing the partitions' registers ran from 10 ps before to 20 ps after the top's.
+     - medium
+     - Every routed stage times on an extraction equal to sign-off's. The top's ECO balances the four pins on it at both corners, with clock buffers, small buffers and a trim of their sizes, against targets taken from flat timing, and repairs hold to a margin of 14 ps that covers what the partition's view leaves out.
+     - Run "Release 1.1" and its flat timing check (the partitions' registers from 2.2 ps before to 7.3 ps after the top's at SS and within 3.9 ps at FF, worst hold +6.9 ps).
+   * - C9
+     - The top's VSS drop rose from 0.91% to 1.22% at a clock leaf buffer beside `u_part2`, and its cause had not been looked into.
+     - low
+     - The top's M5 pair beside the partitions stood in their halo, over no rail, so the rails beside them hung from the spine's first strap 12 um away. The pair now stands over the west end of those rows, with a via stack on every rail.
+     - Run "Top VSS drop beside the partitions" (1.225% to 0.907%), run "Release 1.1".

@@ -190,7 +190,7 @@ The four partitions stand in a column at the west edge of the top, `u_part0` and
 
 The static drop limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the peak. The drops of the two levels add, so the partition takes 0.8% and the top 1.6%, each per rail at the peak's power. The peak is the sustained window of the testbench's workload run, from `sustain_start_ns` to `sustain_end_ns` as the run prints them (390 to 3,490 ns). In that window every partition has taken at least 40 observations and takes one every 6 cycles, and rotation tracking and history capture are on (CTRL = 0x3). Each subcarrier sees about 220 random observations in the whole run, well inside the 1,024 of ACQ_LEN at its reset value, so all 16 stay in acquisition (constant-modulus error) with every tap far from convergence. Sign-off's power check takes its activity over that window alone, not over the whole run with its start-up, drain, idle window and history sweep, which gave about half the power.
 
-The memories count at the estimates of the requirements, at clk_core: 1 mW for each 64x64 register file, 3 mW for the 64x256 and 1.5 mW for each 256x64, so 9 mW a partition. The placeholder views of these memories also carry power tables (5.2 mW for each register file at the peak), which sign-off would add to the estimates. The first full pass counted both, averaged over the whole run: 26.7 mW of the partition's 34.3 mW went to its memories, against the estimates' 9 mW. Power and drop analysis therefore read copies of the views without their power tables (`make macro-views`). Sign-off adds each estimate to what such a copy still gives, which is the memory's leakage (128.9 uW) and the switching power of the nets that the memory drives. In the release 1.0 partition run the seven memories drew 10.24 mW, 1.24 mW above their estimates.
+The memories count at the estimates of the requirements, at clk_core: 1 mW for each 64x64 register file, 3 mW for the 64x256 and 1.5 mW for each 256x64, so 9 mW a partition. The placeholder views of these memories also carry power tables (5.2 mW for each register file at the peak), which sign-off would add to the estimates. The first full pass counted both, averaged over the whole run: 26.7 mW of the partition's 34.3 mW went to its memories, against the estimates' 9 mW. Power and drop analysis therefore read copies of the views without their power tables (`make macro-views`). Sign-off adds each estimate to what such a copy still gives, which is the memory's leakage (128.9 uW) and the switching power of the nets that the memory drives. In the partition runs of releases 1.0 and 1.1 the seven memories drew 10.24 mW, 1.24 mW above their estimates.
 
 The partition's grid has M5 straps of 0.12 um at a 10.8 um pitch and M6 straps of 0.288 um at 6.48 um, chosen as the coarsest pair that met 0.8% at an estimated 50 mW. One more M6 pair lies over the lowest rows above the accumulator memories, because the regular M6 strap below those rows lies over the memories, out of reach of the core's M5 straps, and the memory clock buffers stand on the core's M5 straps. The top adds M7 straps of 0.544 um with a VDD and VSS pair every 5 um over the partitions' M6 pins and M8 and M9 meshes of 1.8 um straps with a VDD and VSS pair every 6 um, fed only at flip-chip bumps on a 50 um pitch, VDD and VSS alternating. The flow's README files give the full derivations, and the README's target table gives the drops at the peak.
 

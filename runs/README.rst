@@ -239,3 +239,25 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 0
      - 77%, drop 0.91% (VSS, at u_part2's pin)
+   * - `release_1.1.rst`
+     - b0ae32c
+     - partition
+     - make signoff from a clean clone, whole and release runs, with the input capture registers clocked early
+     - +17.2 (sign-off)
+     - 0
+     - +6325 (sign-off)
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - 5,711 um2 cells, 60%, drop 0.71%
+   * - `release_1.1.rst`
+     - b0ae32c
+     - top
+     - make signoff from a clean clone, whole and release runs, with the clock pins balanced on sign-off's extraction
+     - +6.1 (sign-off)
+     - 0
+     - +6155 (sign-off)
+     - +14.0 (FF, sign-off)
+     - 0
+     - 0
+     - 6,543 um2 cells, 77%, drop 0.89%
