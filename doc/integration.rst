@@ -3,7 +3,7 @@ Integration notes
 
 The tracker is delivered as one hard block, `tracker_top`, of 145.206 by 633.960 um in ASAP7. It holds four copies of the partition `tracker_part` in a column along its west edge and its own logic in a spine to their east. The equalizer connects on the west edge, where each partition has its observation input and tap output. The clocks, resets, scan ports and the AHB-Lite slave are on the east edge. The block has one supply, which you feed through flip-chip bumps onto its top metal. This document gives you what you need to place the block in a chip. The interface document gives the function of every port.
 
-Figures that come from a layout stand in tables with a Run column. Unless a row says otherwise, they come from the release run of commit 9345872, in which both levels were built from a clean checkout of that commit and judged by `make signoff`, and from the project's own checks in that run. The layouts of that run are the release layouts, and its report lines are kept in the run record "Release 1.0".
+Figures that come from a layout stand in tables with a Run column. Unless a row says otherwise, they come from the release run of commit b0ae32c (release 1.1), in which both levels were built from a clean checkout of that commit and judged by `make signoff`, and from the project's own checks in that run. The layouts of that run are the release layouts, and its report lines are kept in the run record "Release 1.1".
 
 Floorplan
 ---------
@@ -225,27 +225,29 @@ Every budget counts from the mean clock arrival at the block's registers, not fr
      - FF, 0.77 V, 0 C (ps)
      - Run
    * - `clk_core`, mean arrival at the registers
-     - 500.3
-     - 374.8
-     - 303.8
+     - 492.0
+     - 367.1
+     - 296.4
      - release run of the top
    * - `hclk`, mean arrival at the registers
-     - 210.4
-     - 155.7
-     - 124.4
+     - 233.5
+     - 173.8
+     - 139.2
      - same
    * - `clk_core`, skew among the registers
-     - 43.0
+     - 48.0
      -
      -
      - same
    * - Worst clock slew (limit 60 ps)
      -
-     - 50.3
+     - 35.6
      -
      - same
 
-The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin until the pin's arrival is within 10 ps of the top's mean register arrival less 280 ps at the slow corner. The partition's clock pin therefore expects an arrival early by the insertion delay below. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, are given for a rising clock at input slews of 0 and 80 ps.
+The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin toward the top's mean register arrival less the partition's insertion delay. After detailed routing its ECO balances the four pins again, on an extraction equal to sign-off's and at the slow and the fast corner, against 242 ps and 139 ps from the pin to the partition's mean register arrival. The partition's clock pin therefore expects an arrival early by the insertion delay below. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, are given for a rising clock at input slews of 0 and 80 ps.
+
+Inside the partition, the registers that capture the input ports (`obs_data`, `jones_data`, the configuration and the valid handshake) are clocked about 50 ps before the partition's mean arrival at the slow corner and 19 to 26 ps before it at the fast one, and the window registers behind them 24 and 16 ps before it. The ports' minimum delays stay 0 at the mean arrival, so the hold margin on the partition's input paths comes from its own tree rather than from buffers.
 
 .. list-table::
    :header-rows: 1
@@ -256,19 +258,19 @@ The top does the same for each partition. Its clock tree takes each partition's 
      - Mean register arrival, partition alone (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 251.8 to 267.6
-     - 310.2 to 326.0
-     - 286.0
-     - the partition's hand-off views and its release run
+     - 181.5 to 197.0
+     - 284.6 to 300.1
+     - 265.8
+     - the partition's hand-off views and its flow's extraction
    * - TT, 0.70 V, 25 C
-     - 184.9 to 196.9
-     - 226.2 to 238.1
-     - 208.7
+     - 134.2 to 145.8
+     - 206.8 to 218.3
+     - 191.6
      - same
    * - FF, 0.77 V, 0 C
-     - 147.0 to 155.7
-     - 180.7 to 189.5
-     - 165.5
+     - 108.0 to 116.6
+     - 164.5 to 172.9
+     - 150.8
      - same
 
 Flat timing of the release layouts, at SS and FF only, shows how the partitions' registers line up with the top's once the partitions are placed in it.
@@ -282,17 +284,17 @@ Flat timing of the release layouts, at SS and FF only, shows how the partitions'
      - Top's registers, mean (ps)
      - Run
    * - SS
-     - 217.2 to 247.3
-     - 490.3 to 520.4
-     - 500.3
+     - 244.8 to 254.3
+     - 489.8 to 499.3
+     - 492.0
      - flat timing check in the release run
    * - FF
-     - 135.3 to 151.0
-     - 294.6 to 310.3
-     - 303.8
+     - 152.0 to 155.9
+     - 292.6 to 296.5
+     - 296.5
      - same
 
-Flat timing finds the same worst setup path as the partition's own run (+13.5 ps) and the same worst hold path as the top's (+5.2 ps), and no negative slack in either mode. The partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a spread that the partitions' clock pins (217.2 to 247.3 ps) carry over; the top balances each pin to within 10 ps of its target on the global routes (270.5 to 288.0 ps there, in the flow's own timing), and routing and sign-off's extraction widened the spread to 30 ps.
+Flat timing finds setup +15.9 ps (functional mode, SS) and hold +6.9 ps (shift mode, FF), and no negative slack in either mode. The partitions' registers are clocked from 2.2 ps before to 7.3 ps after the top's at SS and from 3.9 ps before to level with them at FF. The top's ECO balances the four clock pins on an extraction equal to sign-off's at both corners; its buffer steps of about 21 ps, trimmed by buffer size, leave `u_part1` and `u_part3` 6.8 and 7.3 ps late at SS.
 
 .. list-table:: Timing at sign-off
    :header-rows: 1
@@ -302,15 +304,15 @@ Flat timing finds the same worst setup path as the partition's own run (+13.5 ps
      - Partition
      - Run
    * - Setup, functional mode, SS
-     - +38.3 ps
-     - +13.5 ps
+     - +6.1 ps
+     - +17.2 ps
      - release runs of both levels
    * - Hold, both modes, FF
-     - +5.2 ps
-     - +10.7 ps
+     - +14.0 ps
+     - +9.4 ps
      - same
    * - Setup, shift mode, SS
-     - +6.15 ns
+     - +6.16 ns
      - +6.33 ns
      - same
 
@@ -441,25 +443,25 @@ The peak power is the power over the workload's sustained acquisition window, fr
      - Current in VDD and in VSS, whole block
      - Run
    * - Peak, sign-off, sustained window
-     - 26.40 mW
-     - 4.78 mW
-     - 110.4 mW
-     - 158 mA
+     - 25.87 mW
+     - 5.12 mW
+     - 108.6 mW
+     - 155 mA
      - release runs of both levels
    * - Standard cells, sustained window
-     - 16.12 mW
-     - 1.498 mW
-     - 66.02 mW
-     - 94.3 mA
+     - 15.58 mW
+     - 1.838 mW
+     - 64.21 mW
+     - 91.7 mA
      - idle power check in the release run
    * - Standard cells, idle window
-     - 0.612 mW
-     - 1.129 mW
-     - 3.58 mW
-     - 5.1 mA
+     - 0.540 mW
+     - 1.448 mW
+     - 3.61 mW
+     - 5.2 mA
      - same
 
-The standard-cell rows come from the idle power check, which takes each pin's activity from the simulated netlists of both levels. Its sustained figures are within 0.3% (partition) and 1.9% (the top's own cells) of sign-off's power over the same window. The partition's figures are those of `u_part0`. The memories' idle power is not estimated, so the idle current of the whole block is higher than the standard cells' 5.1 mA by the memories' standby current.
+The standard-cell rows come from the idle power check, which takes each pin's activity from the simulated netlists of both levels. Its sustained figures are within 0.3% (partition) and 1.5% (the top's own cells) of sign-off's power over the same window. The partition's figures are those of `u_part0`. The memories' idle power is not estimated, so the idle current of the whole block is higher than the standard cells' 5.2 mA by the memories' standby current.
 
 The static drop is limited to 3% of the supply on each rail at 1.25 times the peak, with 0.8% for the partition and 1.6% for the top at the peak (same section). Both levels' drops add, and a static drop scales with the current.
 
@@ -472,14 +474,14 @@ The static drop is limited to 3% of the supply on each rail at 1.25 times the pe
      - Both levels at 1.25 times the peak (limit 3%)
      - Run
    * - VDD
-     - 0.765% (5.36 mV)
-     - 0.936% (6.55 mV, in the spine beside the south edge of `u_part2`)
-     - 2.127%
+     - 0.709% (4.96 mV)
+     - 0.844% (5.91 mV, at `u_part0`'s supply pin)
+     - 1.94%
      - release runs of both levels, and the drop check in the release run
    * - VSS
-     - 0.771% (5.40 mV)
-     - 1.225% (8.57 mV, at the same place)
-     - 2.495%
+     - 0.671% (4.70 mV)
+     - 0.889% (6.22 mV, at `u_part2`'s supply pin)
+     - 1.95%
      - same
 
 Hand-off
@@ -505,7 +507,7 @@ The block is not signed off. Two items are open, and the pending list holds each
      - release run of the top
    * - The partition's all-module mutant bar is not met. The six survivors change no output at `LANES` = 6, and sign-off's own proof leaves them undecided, because it stops after 20 seconds of CPU time or 8 time frames whatever the design's patience (in the release run each of the six stopped at 8 frames). The project's mutant proof shows each survivor equivalent to the RTL at the partition's ports (project checks, "Mutant proofs"), so the item stands against sign-off's proof and not against the design.
      - 24 of 30 caught against 26 (control draw 18 of 20)
-     - release run of the partition, and the project's mutant proof on commit 9345872
+     - release run of the partition (release 1.1), and the project's mutant proof on commit 9345872
 
 .. list-table:: Other limitations
    :header-rows: 1
@@ -517,14 +519,14 @@ The block is not signed off. Two items are open, and the pending list holds each
      - 7 memories in each partition, 2 at the top
      - final layouts, release run
    * - The top's own cells still draw most of their sustained power while the block is idle. Most of it is the top's clock network, which keeps toggling to reach the partitions' clock pins, whose gates are inside the partitions. The block as a whole meets the specification's limit.
-     - 1.129 of 1.498 mW (75.4%), 0.859 mW of it clock; 5.4% of the sustained in all (limit 15%)
+     - 1.448 of 1.838 mW (78.8%), 1.189 mW of it clock; 5.6% of the sustained in all (limit 15%)
      - idle power check in the release run
-   * - The top's Liberty view gives its setup checks a guard band of 3 ps, for the table error of the partition's view inside it. Its delay arcs and hold checks carry none. Compared with flat timing, no port's setup slack through the view is above the flat one by more than 0.5 ps, and the tightest output is at that tolerance. Hold through the view was not compared.
-     - tightest margin -0.50 ps at `scan_out[32]` (SS) and -0.03 ps (FF), 2,080 ports at each corner
+   * - The top's Liberty view gives its setup checks a guard band of 3 ps, for the table error of the partition's view inside it. Its delay arcs and hold checks carry none. Compared with flat timing, no port's setup slack through the view is above the flat one by more than 0.5 ps, and the tightest port is within it. Hold through the view was not compared.
+     - tightest margin -0.21 ps at `scan_out[33]` (SS) and -0.07 ps at `ahb_hresp` (FF), 2,080 ports at each corner
      - top Liberty check in the release run
    * - `scan_en` is not timed as data at the top, and its settling time is unknown.
      - a tree of 6,029 loads over 12 levels of buffers and inverters
-     - final netlist of the top, release run
+     - final netlist of the top, release 1.0 (not counted again for release 1.1)
    * - The equivalence proof of the placed partition leaves glitches on the gated clocks unchecked, because its rule against new pulses on clocks is off.
      - rule off
      - the flow's equivalence proof of the placed partition
@@ -542,4 +544,4 @@ The block is not signed off. Two items are open, and the pending list holds each
      - trial synthesis
    * - The release run did not use sign-off's release mode. In that mode the extra partition testbench does not count, so the partition's own testbench alone catches one control mutant fewer (bar 14 of 20), and an open item does not keep a check from failing. A release-mode run of the partition on the same build ended FAIL on its all-module bar alone (29 checks passed), and the top's on its levels check alone (30 checks passed).
      - 24 of 30 and 17 of 20 by the partition's own testbench
-     - release-mode run of the partition, commit 9345872
+     - release-mode runs of both levels, commit b0ae32c

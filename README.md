@@ -1,6 +1,6 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.1. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
 
 ![Top level, routed: four partitions in a column, the spine to their east](doc/images/tracker_top_routed.png)
 
@@ -8,41 +8,41 @@ The routed partition is in `doc/images/tracker_part_routed.png`, and the drop ma
 
 ## Targets
 
-Figures come from release 1.0: `make signoff` on a clean clone of commit 9345872, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.0.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
+Figures come from release 1.1: `make signoff` on a clean clone of commit b0ae32c, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.1.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +13.5 ps; top +38.3 ps; flat +13.5 ps | partition run, top run, flat timing |
-| Hold, SS and FF, func and shift | slack >= 0 | partition +10.7 ps (FF); top +5.2 ps (FF); flat +5.2 ps (FF) | partition run, top run, flat timing |
-| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
-| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.77% (VDD) and 0.77% (VSS); top 0.94% and 1.22% | partition run, top run |
-| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 2.13% on VDD, 2.50% on VSS | own check on both runs |
-| Power at the peak | none | partition 26.4 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 110.4 mW with its partitions | partition run, top run |
-| Idle standard-cell power | 15% of sustained | 5.4% in all (3.58 of 66.02 mW): each partition 3.8%, the top's own cells 75.4% (1.13 of 1.50 mW) | own check on the release build |
-| SLVT share of cells | 32% | partition 15.9%, top 18.7%, 16.5% in all | own check on the final netlists |
-| Partition starting utilization | 54% | 54.0% (61.0% routed) | flow, partition run |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +17.2 ps; top +6.1 ps; flat +15.9 ps | partition run, top run, flat timing |
+| Hold, SS and FF, func and shift | slack >= 0 | partition +9.4 ps (FF); top +14.0 ps (FF); flat +6.9 ps (FF) | partition run, top run, flat timing |
+| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.16 ns; flat +6.15 ns | partition run, top run, flat timing |
+| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.71% (VDD) and 0.67% (VSS); top 0.84% and 0.89% | partition run, top run |
+| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 1.94% on VDD, 1.95% on VSS | own check on both runs |
+| Power at the peak | none | partition 25.9 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 108.6 mW with its partitions | partition run, top run |
+| Idle standard-cell power | 15% of sustained | 5.6% in all (3.61 of 64.21 mW): each partition 3.5%, the top's own cells 78.8% (1.45 of 1.84 mW) | own check on the release build |
+| SLVT share of cells | 32% | partition 19.8%, top 17.3%, 19.2% in all | own check on the final netlists |
+| Partition starting utilization | 54% | 54.0% (60.2% routed) | flow, partition run |
 | Channels between partitions | 12 um | 10.80, 9.72, 10.80 um | channel check |
 | Observation interval | 6.0 cycles | 6.000 | bench workload run |
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
-| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 209,824 placed | partition run, top run |
+| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 204,808 placed | partition run, top run |
 | Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.4% | partition run, top run |
 | Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
-| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.50 ps (`scan_out[32]`, SS) | own check on the release build |
+| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.21 ps (`scan_out[33]`, SS) | own check on the release build |
 
 The partition's seven memories draw 10.24 mW in the partition run, not the 9 mW of the specification's estimates (1 mW for each of the six register files and 3 mW for the tap memory). Sign-off adds each estimate to what the memory's view still gives once its power tables are removed. That is 128.9 uW of leakage for each memory (0.90 mW in all), and the switching power of the nets that the memory drives, which the timer books to their driver. The remaining 0.33 mW is taken to be that switching, because the top's two history memories, which the workload only writes in its window, come to their estimates and leakage within 0.001 mW (3.26 mW). These parts were worked out from the power figures of both runs and the idle check's standard-cell comparison in the release record, and from the memories' views, not read from sign-off's report of each instance.
 
 ## What is closed and what is open
 
-Closed at the partition: timing in both modes at every corner, the drop at the peak (0.77% on both rails, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: patience scales neither its CPU limit nor its depth, and in the release run every one of the six proofs ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
+Closed at the partition: timing in both modes at every corner, the drop at the peak (0.71% on VDD and 0.67% on VSS, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: patience scales neither its CPU limit nor its depth, and in the release run every one of the six proofs ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
 
-Closed at the top: timing, clocks, the drop at the peak (0.94% on VDD and 1.22% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
+Closed at the top: timing, clocks, the drop at the peak (0.84% on VDD and 0.89% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
 
 The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`, 19 of 19), and the top on its levels check alone (30 checks passed, record 20 of 20).
 
-Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +5.2 ps, hold at FF), the idle power, and the top's Liberty view against flat timing. The views are now timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`). The top was laid out again on the partition's new views, and its two history memories now hang on different clock leaves, which the clock slew limit required.
+Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +6.9 ps, hold in shift mode at FF), the idle power, and the top's Liberty view against flat timing. Both levels' views and every routed stage of the flow are timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`).
 
-Weaknesses that stay listed: the partition's hold repair still pads its input ports (2,370 of its 2,953 hold buffers), because the registers that capture them sit behind clock gates at the end of the tree while the neighbour gives no minimum input delay. The top's hold slack is 5.2 ps, and the top Liberty check's tightest output arc is at its tolerance (-0.50 ps). In flat timing the partitions' registers are clocked from 10.0 ps before to 20.1 ps after the top's at SS, a wider spread than the 12 ps of the layout before the partition's views changed. The top balances each partition's clock pin to within 10 ps of its target on the global routes, which allows 20 ps between pins, and routing widened it further. The top's own cells still idle at 75.4% of their sustained power, 0.86 of their 1.13 mW in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The partition's drop margin is 0.03%. The top's RTL repeats its clock-gate enable register in three units.
+Weaknesses that stay listed: the partition's input ports still take 983 hold buffers, because the port skew limit bounds how early their capture registers can be clocked (section "Release 1.1"). The top's ECO repairs hold to 14 ps because the partition's Liberty view leaves the late derate off the partition's clock latency, and flat timing read one path from a top scan port into a partition's chain 8.4 ps worse than the view did; hold through the view is otherwise not compared with flat timing. The top's hold buffers rose from 439 to 718 with that margin, most of them on the top's own scan links, which would need less. The top's clock pin balance takes the partition's insertion delays (`TOP_PARTITION_INSERTION`, `TOP_PARTITION_INSERTION_FAST`) from flat timing by hand, so a new partition layout needs them measured again, and its steps of 21 ps, trimmed by buffer size, leave the partitions' registers up to 7.3 ps from the top's. The partition's tree still reaches its ungated configuration registers through a chain of single-fanout buffers, and its results move with small changes of its inputs: on an earlier candidate layout, a change of the scan inputs' minimum delay alone placed the partition anew and took its hold buffers from 1,547 to 1,955 and those of its port paths from 415 to 850. The top's own cells still idle at 78.8% of their sustained power, most of it in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
 
 At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
@@ -63,7 +63,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit f703f25, with an empty HOME, passed in 14.2 minutes (853 s) here (882 s at commit 82a8d85), and from one of the release commit 9345872 in 13.5 minutes (812 s), beside the top's whole sign-off run of the release build.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of the release 1.1 commit b0ae32c, with an empty HOME, passed in 13.5 minutes (808 s) here, beside the partition's whole sign-off run of the release build, and from one of commit cb17538 in 841 s.
 
 | Target | Result |
 |---|---|
@@ -79,15 +79,48 @@ It runs the reference model's tests, the partition's flow through global placeme
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
 
+## Release 1.1
+
+Release 1.1 is commit b0ae32c, the first revision of the layout after release 1.0, on the same RTL, limits and outlines. One `make signoff` ran on a clean clone of it from 18:30 to 20:06 UTC on 2026-12-22, and `signoff run --release` then judged each level on the same build in a folder of its own. `runs/release_1.1.rst` records the run, the before-and-after tables of each change and what was not run. Later commits add that record, the README's figures and the documents.
+
+What changed:
+
+- The partition's clock tree clocks the registers that capture the input ports 24 to 35 ps ahead of its mean arrival at the slow corner (9 to 17 ps at the fast one), and the window registers behind them about 26 ps ahead, so their port paths need fewer hold buffers. The tree came out shallower: 257.6 ps of mean arrival against 286.0 ps, 234 clock buffers against 317, and 2.93 mW of clock power against 3.48 mW.
+- The flow's routed stages at both levels time on an extraction equal to sign-off's instead of the router's own. The top's ECO balances the partitions' clock pins on it at both corners, with clock buffers, small buffers and a trim of their sizes, and repairs hold to 14 ps, which covers the partition view's missing clock derate.
+- The top's M5 pair beside the partitions stands over the rows instead of in the partitions' halo, and feeds every rail there (`runs/top_vss_hotspot.rst`).
+- The project's own test inputs are in `tests/cases/`, each level hands off one SPEF, which serves every corner, and the memories' power is given as sign-off reports it.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Partition setup, SS / hold, FF | +13.5 / +10.7 ps | +17.2 / +9.4 ps |
+| Top setup, SS / hold, FF | +38.3 / +5.2 ps | +6.1 / +14.0 ps |
+| Flat timing, worst setup / hold | +13.5 / +5.2 ps | +15.9 / +6.9 ps |
+| Partitions' registers against the top's, flat, SS / FF | -10.0 to +20.1 / -9.2 to +6.5 ps | -2.2 to +7.3 / -3.9 to 0.0 ps |
+| Partition hold buffers, all / on input port paths | 2,953 / 2,389 | 1,565 / 983 |
+| Top hold buffers | 439 | 718 |
+| Partition mean clock arrival, SS | 286.0 ps | 257.6 ps |
+| Partition clock power at the peak | 3.48 mW | 2.93 mW |
+| Peak power, partition / top with partitions | 26.4 / 110.4 mW | 25.9 / 108.6 mW |
+| Partition drop at the peak, VDD / VSS | 0.77% / 0.77% | 0.71% / 0.67% |
+| Top drop at the peak, VDD / VSS | 0.94% / 1.22% | 0.84% / 0.89% |
+| Partition placed cells | 40,751 | 39,327 |
+
+- Closed: every locked limit holds at both levels but the two open items of release 1.0, the top's VSS hot spot is gone (0.89% against 1.22%), the partition's drop margin is over a tenth of its limit on both rails, the flow's timing correlates with sign-off's, and peak power is below release 1.0's at both levels. All own checks pass.
+- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tool:` row) and the top's levels check, as in release 1.0. At a release both levels end FAIL on these two.
+- Targets of this release missed, with their cause in the run record: the input port paths' hold buffers fell by 59% (to 983), not the 80% asked, because the specification's port skew limit (5% of the period) keeps the capture registers within 44.4 ps of the mean arrival and the tree's offset shrinks at the fast corner; a layout that met the 80% broke that limit. In flat timing the partitions' registers stand within 3.9 ps of the top's at the fast corner but up to 7.3 ps after them at the slow one (`u_part1` +6.8 ps, `u_part3` +7.3 ps), not within 5 ps, because the ECO moves a pin in buffer steps of about 21 ps and its trim by buffer size reaches only a few ps. The partition's hold slack (+9.4 ps) is 1.3 ps below release 1.0's: its worst hold path is now a configuration port into its capture register, which the flow's ECO repaired to 13.8 ps in a session with both corners loaded, while sign-off's fast-corner session reads it 4.4 ps lower. The top's setup slack (+6.1 ps) is 32 ps below release 1.0's. Its worst path now runs from the `obs3_data` ports into `u_part3`: the partition's capture registers are clocked earlier, so its view asks for the data sooner at its pins, and the top's side of the path keeps its 380 ps budget. Setup is met at both levels and in flat timing (+15.9 ps).
+- Not signed off: no whole run says SIGNOFF PASS.
+
+To rebuild release 1.1, check out commit b0ae32c, link `build/` to a cache folder and run `make signoff` and then `make handoff`.
+
 ## Release 1.0
 
-Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents, and move the timer session code that the flat timing and top Liberty checks each wrote out into one module (`checks/sta_sessions.py`); both checks and their bad-input tests were run again on the release build with that module, with the same results. One more commit writes the two levels' extraction recipe once, as a make function; rebuilt with it, both extractions differ from the release build's only in their date line, and the views are byte-identical. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the table above.
+Release 1.0 is commit 9345872. One `make signoff` ran on a clean clone of it from 01:19 to 03:08 UTC on 2026-12-22: both levels to GDS, the sign-off command on each with `--record`, and the project's own checks. `signoff run --release` then judged each level on the same build, in a folder of its own. Later commits add the run records, the figures of this README and the documents, and move the timer session code that the flat timing and top Liberty checks each wrote out into one module (`checks/sta_sessions.py`); both checks and their bad-input tests were run again on the release build with that module, with the same results. One more commit writes the two levels' extraction recipe once, as a make function; rebuilt with it, both extractions differ from the release build's only in their date line, and the views are byte-identical. `runs/release_1.0.rst` records the times, both levels' verdicts and the own checks' results, and compares every figure with the README of that release.
 
 - Closed: everything in the table above but the items below. All own checks pass.
 - Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tracker_part:mutants:all`, a `tool:` row with the project's proof standing in) and the top's levels check (`tracker_top:levels`, waiting on it). At a release both levels end FAIL on these two.
 - Not signed off: no whole run says SIGNOFF PASS.
 
-To rebuild everything, link `build/` to a cache folder and run `make signoff` (110 minutes here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, one SPEF for all corners, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
+Release 1.0 stays buildable from its commit: check out commit 9345872, link `build/` to a cache folder of its own and run `make signoff` there. The same steps rebuild any release from its commit. To rebuild everything, link `build/` to a cache folder and run `make signoff` (110 minutes here), then `make handoff` for the hand-off package in `build/handoff/`: GDS, LEF, Liberty at three corners, one SPEF for all corners, netlists and both modes' SDC of each level, the scan chain description, the bump list and the power of each level and rail at the peak and idle windows, with a SHA-256 list. The committed views are in `views/` (`views/README.rst`), and `doc/integration.rst` tells the team that places the block what it needs.
 
 ## Tools
 
