@@ -245,7 +245,7 @@ Every budget counts from the mean clock arrival at the block's registers, not fr
      -
      - same
 
-The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin toward the top's mean register arrival less the partition's insertion delay. After detailed routing its ECO balances the four pins again, on an extraction equal to sign-off's and at the slow and the fast corner, against 242 ps and 139 ps from the pin to the partition's mean register arrival. The partition's clock pin therefore expects an arrival early by the insertion delay below. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, are given for a rising clock at input slews of 0 and 80 ps.
+The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin toward the top's mean register arrival less the partition's insertion delay. After detailed routing its ECO balances the four pins again, on an extraction equal to sign-off's and at the slow and the fast corner, against 239 ps and 137 ps from the pin to the partition's mean register arrival. The partition's clock pin therefore expects an arrival early by the insertion delay below. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, are given for a rising clock at input slews of 0 and 80 ps.
 
 Inside the partition, the registers that capture the input ports (`obs_data`, `jones_data`, the configuration and the valid handshake) are clocked about 50 ps before the partition's mean arrival at the slow corner and 19 to 26 ps before it at the fast one, and the window registers behind them 24 and 16 ps before it. The ports' minimum delays stay 0 at the mean arrival, so the hold margin on the partition's input paths comes from its own tree rather than from buffers.
 
