@@ -19,4 +19,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Save it with the memories outlined and named over the wires
+source flow/picture_blocks.tcl
+save_picture $::env(PICTURE_PNG) $::env(PICTURE_RESOLUTION) $::env(MEMORIES)

@@ -18,4 +18,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Save it with the memories outlined and every macro named over the wires
+source flow/picture_blocks.tcl
+save_picture $::env(PICTURE_PNG) $::env(PICTURE_RESOLUTION) $::env(TOP_MEMORY)

@@ -110,7 +110,7 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/gds_tech.py
 
 picture: $(PART_DIR)/final.png
 
-$(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl
+$(PART_DIR)/final.png: $(PART_DIR)/final.def flow/picture.tcl flow/picture_blocks.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(NUM_CORES) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 

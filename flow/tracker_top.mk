@@ -142,7 +142,7 @@ top-bump-sources: $(TOP)/4_power_grid.def flow/bumps.py
 # Picture of the placed top
 top-picture: $(TOP)/6_detail_place.png
 
-$(TOP)/6_detail_place.png: $(TOP)/6_detail_place.def flow/top_picture.tcl
+$(TOP)/6_detail_place.png: $(TOP)/6_detail_place.def flow/top_picture.tcl flow/picture_blocks.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/picture.log 2>&1
@@ -150,7 +150,7 @@ $(TOP)/6_detail_place.png: $(TOP)/6_detail_place.def flow/top_picture.tcl
 # Picture of the routed top
 top-route-picture: $(TOP)/final.png
 
-$(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
+$(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl flow/picture_blocks.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TOP_MEMORY=$(TOP_MEMORY) TOP_PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/top_picture.tcl > $(TOP)/logs/final_picture.log 2>&1
