@@ -1,13 +1,18 @@
-# ECO on the routed partition: setup, hold and router violations that are left
+# ECO on the routed partition, one corner a session
 
+# Sign-off times one corner a session, and picks the register that the port budgets count from at that
+# corner alone. With both corners in one session, the flow read hold 4.4 ps better than sign-off did, so
+# hold is judged and repaired at FF (ECO_STEP hold) and setup at SS (ECO_STEP setup), each in its own run.
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/10_detail_route.odb $::env(SDC_FILE)
+load_stage $::env(ECO_INPUT) $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-set output $::env(RESULTS_DIR)/11_eco
-set violations $::env(RESULTS_DIR)/reports/11_eco.drc.rpt
+set step $::env(ECO_STEP)
+set output [file rootname $::env(ECO_OUTPUT)]
+set violations $::env(RESULTS_DIR)/reports/[file tail $output].drc.rpt
+source flow/vt_recover.tcl
 
 proc router_markers {file} {
     if {![file exists $file]} { return 0 }
@@ -24,31 +29,47 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 file delete $violations
 detailed_route -check_only -output_drc $violations
 set markers [router_markers $violations]
-puts [format "ECO: setup %.1f ps, hold %.1f ps (margin %s ps), %d router violations" \
-    $setup_slack $hold_slack $::env(ECO_HOLD_MARGIN) $markers]
+puts [format "ECO %s at %s: setup %.1f ps, hold %.1f ps (margin %s ps), %d router violations" \
+    $step $corner $setup_slack $hold_slack $::env(ECO_HOLD_MARGIN) $markers]
+
+# A report step only times the database
+if {$step eq "report"} {
+    write_stage_summary [file tail $output]
+    exit
+}
 
 # Hold counts as short below the margin that the flat timing of the top takes away
-set setup_short [expr {$setup_slack < 0}]
-set hold_short [expr {$hold_slack < $::env(ECO_HOLD_MARGIN)}]
-if {!$setup_short && !$hold_short && $markers == 0} {
-    puts "ECO: nothing to fix, the routed database passes through unchanged"
+set short [expr {$step eq "hold" ? $hold_slack < $::env(ECO_HOLD_MARGIN) : $setup_slack < $::env(ECO_SETUP_MARGIN)}]
+if {!$short && $markers == 0} {
+    puts "ECO $step: nothing to fix, the database passes through unchanged"
 } else {
-    # Repair timing on the extracted wires, then route the nets that changed
-    if {$setup_short || $hold_short} {
-        global_route -start_incremental
-        if {$setup_short} { repair_timing -setup }
-        if {$hold_short} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_options }
-        detailed_placement
-        check_placement -verbose
-        global_route -end_incremental
+    # Repair on the extracted wires, then route the nets that changed
+    global_route -start_incremental
+    if {$short && $step eq "hold"} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_options
+    } elseif {$short} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
     }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
     detailed_route -output_drc $violations -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     check_wiring
-    puts "ECO: [router_markers $violations] router violations after the repair"
+    puts "ECO $step: [router_markers $violations] router violations after the repair"
 }
 
-# Save, and time on sign-off's extraction
-write_db $output.odb
+# Time on sign-off's extraction
 read_parasitics [signoff_parasitics $output]
-write_stage_summary 11_eco
+
+# Give back the SLVT cells that setup does not need. The flavors share outline and pins, so the wires and
+# the extraction stand.
+if {$step eq "setup" && $::env(ECO_VT_RECOVER_MARGIN) ne ""} {
+    set floor [expr {min($::env(ECO_VT_RECOVER_MARGIN), max(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]]))}]
+    recover_threshold_voltage $floor $::env(ECO_HOLD_MARGIN) $::env(RESULTS_DIR)/reports/11_eco.vt.rpt
+}
+write_db $output.odb
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO %s at %s done: setup %.1f ps, hold %.1f ps" $step $corner $setup_slack $hold_slack]
+write_stage_summary [file tail $output]

@@ -17,11 +17,11 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 write_stage_summary 9_global_route.routed
 
-# Repair slew, setup and hold on the routes, then route the changed nets again
+# Repair slew and setup on the routes, then route the changed nets again. Hold waits for the routed
+# database, where the ECO times one corner a session as sign-off does.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

@@ -64,9 +64,10 @@ proc stage_summary {stage} {
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
     foreach name $::corners {
+        set option [expr {[llength $::corners] > 1 ? [list -corner $name] : {}}]
         puts "\nCorner $name"
-        report_check_types -corner $name -max_delay -min_delay -clock_gating_setup -clock_gating_hold -digits 1
-        report_clock_latency -corner $name -digits 1
+        report_check_types {*}$option -max_delay -min_delay -clock_gating_setup -clock_gating_hold -digits 1
+        report_clock_latency {*}$option -digits 1
     }
     puts "\nClocks"
     report_clock_skew -setup -digits 1

@@ -73,10 +73,13 @@ export EARLY_CLOCK_REGISTERS := spacing*
 export EARLY_CLOCK_OFFSET := -45
 export WINDOW_CLOCK_REGISTERS := window0* window1*
 export WINDOW_CLOCK_OFFSET := -35
-export HOLD_MARGIN := 6
 # Hold margin of the ECO on the routed partition: flat timing of the top read hold inside two copies
 # 9.6 ps worse than the partition alone on the rebuilt layouts, so the ECO leaves 14 ps
 export ECO_HOLD_MARGIN := 14
+export ECO_SETUP_MARGIN := 5
+# Setup slack that every path through a swapped cell keeps when the ECO gives SLVT cells back for LVT (the
+# worst slack where that is lower); empty swaps none
+export ECO_VT_RECOVER_MARGIN := 20
 
 # Routing (flow/README.rst gives the reason for the M5 capacity)
 export ROUTING_LAYER_ADJUSTMENTS := M2-M4 0.25 M5 0.15 M6 0.25
