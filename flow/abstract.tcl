@@ -24,3 +24,16 @@ if {$corner eq "SS"} {
         write_sdc $views/$::env(DESIGN).sdc
     }
 }
+
+# Write the mean register arrival from the clock pin for a range of slews at the pin. The top balances each
+# partition's clock pin against it, so that the partition's registers are clocked with the top's.
+if {$routed} {
+    set clock_port $::env(CLOCK_PORT)
+    set table [open $views/$::env(DESIGN)_$role.insertion w]
+    puts $table "# $::env(DESIGN) $clock_port, corner $corner: slew at the pin and mean register arrival (ps)"
+    foreach slew {0 10 20 30 40} {
+        set_input_transition $slew [get_ports $clock_port]
+        puts $table [format "%s %.2f" $slew [mean_clock_arrival $clock_port]]
+    }
+    close $table
+}
