@@ -1,50 +1,39 @@
-# Top ECO on the routed design
+# Top ECO: balance of the partitions' clock pins on the routed design
 
 source flow/top_load.tcl
-load_stage $results/9_detail_route.odb $::env(TOP_SDC_FUNC) 1
+load_stage $::env(TOP_ECO_INPUT) $::env(TOP_SDC_FUNC) 1
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
     -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-
-# Read the worst slack of one side from the timer's report
-proc worst_slack {side} {
-    with_output_to_variable text { report_worst_slack $side -digits 3 }
-    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} { error "unreadable slack report: $text" }
-    return $slack
-}
-
-# Count the pins over their slew limit with scan_en free, which the shift mode times
-proc slew_violations {} {
-    unset_case_analysis [get_ports scan_en]
-    set count [sta::max_slew_violation_count]
-    set_case_analysis 0 [get_ports scan_en]
-    return $count
-}
 
 # Time the routed design on sign-off's extraction
 update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.start]
 report_stage 10_eco_start
 
 # Report each partition's clock pin against its target at both corners, the mean register arrival less the
-# partition's insertion delay, and return how late the partition's registers are at the slow and fast corner
+# partition's insertion delay at the slew that the pin sees, and return how late the partition's registers
+# are at the slow and fast corner
 proc clock_pin_errors {label} {
     set errors {}
     foreach partition [instances_of $::env(TOP_PARTITION)] {
         set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
         set late {}
-        foreach corner {slow fast} insertion [list $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_INSERTION_FAST)] {
+        foreach corner {slow fast} {
+            set insertion [partition_insertion $pin $corner]
             set target [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
             set arrival [pin_rise_arrival $pin $corner]
             lappend late [expr {$arrival - $target}]
-            puts [format "BALANCE %s %s %s: %.1f ps against %.1f ps" $label $pin $corner $arrival $target]
+            puts [format "BALANCE %s %s %s: %.1f ps against %.1f ps (insertion %.1f ps)" $label $pin $corner $arrival $target $insertion]
         }
         dict set errors $pin $late
     }
     return $errors
 }
 
-# Buffers that balance a pin, nearest the pin first: the global route's and this stage's, of one cell or any
-proc pin_delay_buffers {pin cell} {
+# Balancing buffers of a pin whose cell matches a pattern, nearest the pin first: the global route's and
+# this stage's
+proc pin_delay_buffers {pin pattern} {
+    if {$pattern eq ""} { error "pin_delay_buffers: no cell pattern given for $pin" }
     set found {}
     set net [[get_pins $pin] net]
     while {1} {
@@ -52,7 +41,7 @@ proc pin_delay_buffers {pin cell} {
         if {$driver eq ""} break
         set inst [$driver instance]
         if {![regexp {_clock_(delay|eco|fine)} [get_full_name $inst]]} break
-        if {$cell eq "" || [get_property $inst ref_name] eq $cell} { lappend found [get_full_name $inst] }
+        if {[string match $pattern [get_property $inst ref_name]]} { lappend found [get_full_name $inst] }
         set net [[get_pins [get_full_name $inst]/A] net]
     }
     return $found
@@ -98,89 +87,48 @@ for {set round 1} {$round <= 2} {incr round} {
         global_route -end_incremental
         break
     }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
-        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
-    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.balance_$round]
+    route_changes 10_eco.balance_$round
 }
 
-# Trim each pin by the sizes of its balancing buffers, one buffer at a time from the pin back, which moves it
-# by a few ps each where the buffers above move it by 21 ps or more. Sizes are tried on the standing wires
-# and the best one kept.
-set targets {}
-foreach corner {slow fast} insertion [list $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_INSERTION_FAST)] {
-    dict set targets $corner [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
-}
-proc pin_error {pin targets} {
+# Trim each pin by the size and threshold voltage of its balancing buffers, which moves it by a few ps where
+# the buffers above move it by 21 ps or more. A faster flavor takes off more delay at the slow corner than
+# at the fast one, so the flavors also move the two corners apart. Every cell is tried for each buffer on
+# the standing wires, nearest the pin first, in two passes, and the best one kept.
+set means [dict create]
+foreach corner {slow fast} { dict set means $corner [mean_clock_arrival clk_core $corner] }
+proc pin_error {pin means} {
     set worst 0.0
-    dict for {corner target} $targets {
+    dict for {corner mean} $means {
+        set target [expr {$mean - [partition_insertion $pin $corner]}]
         set worst [expr {max($worst, abs([pin_rise_arrival $pin $corner] - $target))}]
     }
     return $worst
 }
 set trimmed 0
+global_route -start_incremental
 foreach partition [instances_of $::env(TOP_PARTITION)] {
     set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
-    foreach buffer [pin_delay_buffers $pin ""] {
-        set start [get_property [get_cells $buffer] ref_name]
-        set best [list [pin_error $pin $targets] $start]
-        foreach cell $::env(TOP_ECO_CLOCK_TRIM_CELLS) {
-            replace_cell [get_cells $buffer] $cell
-            set error [pin_error $pin $targets]
-            if {$error < [lindex $best 0] - 0.1} { set best [list $error $cell] }
+    foreach pass {1 2} {
+        foreach buffer [pin_delay_buffers $pin *] {
+            set start [get_property [get_cells $buffer] ref_name]
+            set best [list [pin_error $pin $means] $start]
+            foreach cell $::env(TOP_ECO_CLOCK_TRIM_CELLS) {
+                replace_cell [get_cells $buffer] $cell
+                set error [pin_error $pin $means]
+                if {$error < [lindex $best 0] - 0.1} { set best [list $error $cell] }
+            }
+            replace_cell [get_cells $buffer] [lindex $best 1]
+            if {[lindex $best 1] ne $start} { incr trimmed }
+            puts [format "BALANCE trim %d %s: %s from %s to %s, worse corner %.1f ps off" $pass $pin $buffer $start \
+                {*}[lreverse $best]]
         }
-        replace_cell [get_cells $buffer] [lindex $best 1]
-        if {[lindex $best 1] ne $start} { incr trimmed }
-        puts [format "BALANCE trim %s: %s from %s to %s, worse corner %.1f ps off" $pin $buffer $start {*}[lreverse $best]]
     }
 }
 if {$trimmed} {
-    global_route -start_incremental
-    detailed_placement
+    route_changes 10_eco.trim
+} else {
     global_route -end_incremental
-    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
-        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
-    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco.trim]
 }
 clock_pin_errors balanced
 report_stage 10_eco_balanced
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set slews [slew_violations]
-
-# Repair in rounds until setup and hold meet their margins and no pin is over its slew limit: open the
-# global routes, repair, legalize, route the changed nets, save, and time again.
-set margin $::env(TOP_ECO_SETUP_MARGIN)
-set round 0
-set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-while {($setup < $margin || $hold < $hold_margin || $slews > 0) && $round < $::env(TOP_ECO_ROUNDS)} {
-    incr round
-    puts "ECO round $round: setup $setup ps, hold $hold ps, $slews pins over their slew limit; repairing on the routed design"
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
-    unset_dont_use $::env(TOP_HOLD_CELLS)
-    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
-    set_dont_use $::env(TOP_HOLD_CELLS)
-    repair_design_both_modes
-    guide_west_buffers
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
-        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
-    write_db $results/10_eco.odb
-    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $results/10_eco]
-    report_stage 10_eco_round_$round
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
-    set slews [slew_violations]
-}
-
-if {$round == 0} {
-    puts "ECO: nothing to repair (setup $setup ps, hold $hold ps, $slews slew violations)"
-    write_db $results/10_eco.odb
-} elseif {$setup < $margin || $hold < $hold_margin || $slews > 0} {
-    puts "ECO: still missing after $round rounds (setup $setup ps, hold $hold ps, $slews slew violations)"
-} else {
-    puts "ECO: met after $round rounds (setup $setup ps, hold $hold ps, $slews slew violations)"
-}
+write_db $::env(TOP_ECO_OUTPUT)

@@ -12,15 +12,13 @@ global_route -congestion_report_file $::env(TOP_CONGESTION_REPORT) -congestion_i
 update_parasitics $::env(TOP_SDC_FUNC) estimate_parasitics -global_routing
 report_stage 8_global_route_before_repair
 
-# Repair on the global routes, hold with the delay cells too, and route the changed nets again. Slew is
-# mended once more after hold, because chains of the weak delay cells broke the slew limit.
+# Repair slew and setup on the global routes, and route the changed nets again. Hold waits for the routed
+# database: repaired here with both corners loaded, it padded 460 observation paths whose routed hold
+# slack at the fast corner was then 50 ps or more, and one of them held the worst setup path.
 global_route -start_incremental
-balance_partition_clocks $::env(TOP_PARTITION_INSERTION) $::env(TOP_PARTITION_BALANCE_STEP)
+balance_partition_clocks $::env(TOP_PARTITION_BALANCE_STEP)
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}$::hold_repair_options
-set_dont_use $::env(TOP_HOLD_CELLS)
 repair_design_both_modes
 guide_west_buffers
 detailed_placement

@@ -65,19 +65,51 @@ proc pin_rise_arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Rise slew at a clock pin at one corner, midway between early and late
+proc pin_rise_slew {pin corner} {
+    with_output_to_variable text { report_slews -scene $corner -digits 3 [get_pins $pin] }
+    if {![regexp {\^\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rise slew at $pin: $text" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Time from a partition's clock pin to the mean arrival at its registers, at one corner and for the slew that
+# the pin sees. The partition's view stage writes it for a few slews next to each Liberty view, so the top's
+# balance follows the partition build that it reads.
+proc partition_insertion {pin corner} {
+    set file [string map [list _slow.lib _$corner.insertion] $::env(TOP_PART_LIB)]
+    if {![file exists $file]} { error "no insertion table $file: write the partition's views first" }
+    set points {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s*$} $line -> slew arrival]} { error "unreadable line in $file: $line" }
+        lappend points [list $slew $arrival]
+    }
+    close $channel
+    if {[llength $points] < 2} { error "$file holds fewer than two points" }
+
+    # Interpolate between the two nearest slews, or extend the nearest end
+    set slew [pin_rise_slew $pin $corner]
+    set index 0
+    while {$index < [llength $points] - 2 && $slew > [lindex $points [expr {$index + 1}] 0]} { incr index }
+    lassign [lindex $points $index] slew0 arrival0
+    lassign [lindex $points [expr {$index + 1}]] slew1 arrival1
+    return [expr {$arrival0 + ($slew - $slew0) * ($arrival1 - $arrival0) / ($slew1 - $slew0)}]
+}
+
 # Clock each partition's pin the partition's insertion delay before the top's registers, so that the port
 # budgets hold on both sides of the pin. The tree builder balances the pins on its own wire estimate. On the
 # global routes the top's registers came out later against the pins, by 80 ps, and the port paths into the
 # partitions missed by 50 ps. Delay each pin by clock buffers in front of it until it arrives within one
 # step of the mean register arrival less the insertion delay, at the slow corner.
-proc balance_partition_clocks {insertion step} {
+proc balance_partition_clocks {step} {
     set corner slow
     foreach partition [instances_of $::env(TOP_PARTITION)] {
         set pin [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)
         set start [pin_rise_arrival $pin $corner]
         set added 0
         while {1} {
-            set target [expr {[mean_clock_arrival clk_core $corner] - $insertion}]
+            set target [expr {[mean_clock_arrival clk_core $corner] - [partition_insertion $pin $corner]}]
             set arrival [pin_rise_arrival $pin $corner]
             if {$arrival >= $target - $step} break
             if {$added >= 12} { error "$pin still arrives at $arrival ps against $target ps after $added buffers" }
@@ -89,6 +121,29 @@ proc balance_partition_clocks {insertion step} {
         puts [format "BALANCE %s: %.1f ps before, %.1f ps after %d buffers, against %.1f ps" \
             $pin $start $arrival $added $target]
     }
+}
+
+# Ask more hold slack of the checks inside the partitions' views alone. The view's hold arcs leave out the
+# late derate on the partition's own clock path, which flat timing applies (flow/README_top.rst, "ECO").
+proc partition_hold_margin {} {
+    set channel [open $::env(TOP_SDC_FUNC)]
+    set found [regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_core\]} [read $channel] -> base]
+    close $channel
+    if {!$found} { error "no hold uncertainty of clk_core in $::env(TOP_SDC_FUNC)" }
+    set uncertainty [expr {$base + $::env(TOP_PARTITION_HOLD_MARGIN)}]
+    foreach partition [instances_of $::env(TOP_PARTITION)] {
+        set_clock_uncertainty -hold $uncertainty [get_pins [$partition getName]/$::env(TOP_PARTITION_CLOCK_PIN)]
+    }
+}
+
+# Legalize the changed cells, close the open global routes, route the changed nets and time them on
+# sign-off's extraction
+proc route_changes {stem} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(TOP_ECO_DRC_REPORT) \
+        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
+    update_parasitics $::env(TOP_SDC_FUNC) read_parasitics [signoff_parasitics $::results/$stem]
 }
 
 # Mend slew, load and fanout in both modes. The functional constraints hold scan_en at 0, so that repair

@@ -85,7 +85,6 @@ TOP_CTS_WIRE_LAYER := M5
 TOP_CTS_BUFFER := BUFx12_ASAP7_75t_L
 TOP_CTS_MAX_SKEW := 30
 TOP_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 10
 TOP_HOLD_CELLS := HB*_ASAP7_75t_R
 
 # Routing: clock nets keep to M4 and above, whose resistance the tree was built for
@@ -93,13 +92,9 @@ TOP_MIN_CLOCK_LAYER := M4
 TOP_ROUTING_ADJUSTMENT := 0.25
 
 # ECO on the routed design
-# Balance of the partitions' clock pins: the time from a partition's clock pin, as the ECO measures it, to the
-# mean clock arrival at the partition's registers in flat timing of the top, at the slow and the fast corner.
-# Flat timing gave 240.7 to 243.3 and 138.0 to 139.5 ps on a partition whose own insertion was 3.0 and 1.7 ps
-# longer than this one's (flow/README_top.rst).
+# Balance of the partitions' clock pins. The time from a pin to the mean arrival at the partition's registers
+# comes from the partition's view stage (tracker_part_CORNER.insertion next to each Liberty view).
 TOP_PARTITION_CLOCK_PIN := clk_core
-TOP_PARTITION_INSERTION := 239
-TOP_PARTITION_INSERTION_FAST := 137
 TOP_PARTITION_BALANCE_STEP := 10
 TOP_ECO_ROUNDS := 3
 # Delays at the slow and the fast corner of one balancing clock buffer in front of a partition's clock pin, and
@@ -108,14 +103,14 @@ TOP_ECO_ROUNDS := 3
 TOP_ECO_CLOCK_BUFFER_DELAY := 22.2 13.3
 TOP_ECO_CLOCK_FINE_BUFFER := BUFx4f_ASAP7_75t_L
 TOP_ECO_CLOCK_FINE_DELAY := 20.8 11.3
-# Sizes that the ECO tries for the balancing buffer nearest each pin
-TOP_ECO_CLOCK_TRIM_CELLS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Cells that the ECO tries for each balancing buffer: every size, in each threshold voltage
+TOP_ECO_CLOCK_TRIM_CELLS := $(foreach vt,R L SL,$(foreach size,x4f x6f x8 x10 x12 x12f x16f x24,BUF$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_SETUP_MARGIN := 5
-# Hold margin of the ECO. Flat timing of the top read hold from the top's scan ports into a partition's chain
-# 8.4 ps worse than the top alone does through the partition's view (-0.2 against +8.2 ps, fast corner): the
-# view holds the partition's clock latency without the 5% late derate that flat timing puts on it.
-TOP_ECO_HOLD_MARGIN := 14
+TOP_ECO_HOLD_MARGIN := 5
+# Hold margin added at the partitions' pins alone, as clock uncertainty on their clock pins. The partition's
+# view leaves the late derate off its own clock path, so flat timing reads hold at its inputs worse than the
+# top alone does (flow/README_top.rst, "ECO").
+TOP_PARTITION_HOLD_MARGIN := 9
 
 # Finishing and views
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
