@@ -26,7 +26,7 @@ CLOCK_TREE_SETTINGS := ROUTE_CORNERS ROOT_CLOCK_GATE CLOCK_PORT ROOT_CLOCK_GATE_
     CTS_MAX_SKEW EARLY_CLOCK_PORTS EARLY_CLOCK_LEVELS EARLY_CLOCK_REGISTERS EARLY_CLOCK_OFFSET \
     WINDOW_CLOCK_REGISTERS WINDOW_CLOCK_OFFSET \
     MEMORIES SCAN_CHAINS $(PLACE_SETTINGS)
-ROUTE_SETTINGS := ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS HOLD_MARGIN \
+ROUTE_SETTINGS := ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
     ROUTING_LAYER_ADJUSTMENTS DETAIL_ROUTE_TIME_LIMIT
 FINISH_SETTINGS := ROUTE_CORNERS FILL_CELLS
 settings = $(foreach name,$(sort $(1)),'$(name)=$($(name))') NUM_CORES=$(NUM_CORES)
@@ -185,11 +185,21 @@ $(PART)/10_detail_route.odb: $(PART)/10_detail_route.inputs
 
 # The ECO on the routed database passes it through when nothing is left to fix
 $(PART)/11_eco.inputs: $(PART)/10_detail_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) -- $< flow/eco.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_VT_RECOVER_MARGIN) -- $< \
+	    flow/eco.tcl flow/vt_recover.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
+
+# One corner a session, as sign-off times: hold at FF and SS, setup and threshold recovery at SS, hold at
+# FF again, and a report at SS
+ECO_RUN = ECO_STEP=$(1) CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    $(LAYPNR) -log $(PART)/logs/$(notdir $(basename $(4))).log flow/eco.tcl > /dev/null \
+    && grep -E "^(ECO|VT)" $(PART)/logs/$(notdir $(basename $(4))).log
 
 $(PART)/11_eco.odb: $(PART)/11_eco.inputs
-	CORNERS='$(ROUTE_CORNERS)' $(LAYPNR) -log $(PART)/logs/11_eco.log flow/eco.tcl > /dev/null
-	grep -E "^ECO:" $(PART)/logs/11_eco.log
+	$(call ECO_RUN,hold,FF,$(PART)/10_detail_route.odb,$(PART)/11_eco.hold_fast.odb)
+	$(call ECO_RUN,hold,SS,$(PART)/11_eco.hold_fast.odb,$(PART)/11_eco.hold_slow.odb)
+	$(call ECO_RUN,setup,SS,$(PART)/11_eco.hold_slow.odb,$(PART)/11_eco.setup.odb)
+	$(call ECO_RUN,hold,FF,$(PART)/11_eco.setup.odb,$(PART)/11_eco.odb)
+	$(call ECO_RUN,report,SS,$(PART)/11_eco.odb,$(PART)/11_eco.report.odb)
 
 # Fill, and the final database, DEF and netlist
 $(PART)/12_final.inputs: $(PART)/11_eco.odb FORCE
@@ -205,15 +215,19 @@ VIEWS := $(PART)/views
 VIEW = ABSTRACT_STAGE=12_final VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(PART)/final.spef CORNER=$(1) \
     $(LAYPNR) -log $(PART)/logs/13_views.$(1).log flow/abstract.tcl > /dev/null
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib \
+    $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).insertion) \
     $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib &: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.insertion &: $(PART)/12_final.odb $(PART)/final.spef \
+    flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,SS)
 
-$(VIEWS)/$(DESIGN)_typical.lib: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_typical.insertion &: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl \
+    $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,TT)
 
-$(VIEWS)/$(DESIGN)_fast.lib: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl $(SDC_FILE) $(SDC_SHARED)
+$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.insertion &: $(PART)/12_final.odb $(PART)/final.spef flow/abstract.tcl \
+    $(SDC_FILE) $(SDC_SHARED)
 	$(call VIEW,FF)
 
 $(VIEWS)/$(DESIGN).v: $(PART)/final.v

@@ -21,8 +21,8 @@ TOP_PLACE_SETTINGS := TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_PLACE_DENS
 TOP_SCAN_SETTINGS := TOP_SCAN_CHAINS TOP_SCAN_FIRST_STAGE TOP_SCAN_ENABLE_FANOUT
 TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_CTS_WIRE_LAYER TOP_CTS_BUFFER TOP_CTS_MAX_SKEW \
     TOP_SETUP_MARGIN TOP_MEMORY TOP_PARTITION TOP_WEST_PREFIXES TOP_SCAN_CHAINS TOP_SCAN_FIRST_STAGE
-TOP_ROUTE_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_ROUTING_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS \
-    TOP_CTS_BUFFER TOP_PARTITION_CLOCK_PIN TOP_PARTITION_INSERTION TOP_PARTITION_INSERTION_FAST TOP_PARTITION_BALANCE_STEP \
+TOP_ROUTE_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_ROUTING_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_CELLS \
+    TOP_CTS_BUFFER TOP_PARTITION_CLOCK_PIN TOP_PARTITION_HOLD_MARGIN TOP_PARTITION_BALANCE_STEP \
     TOP_PARTITION TOP_WEST_PREFIXES
 TOP_ECO_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO_ROUNDS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER_DELAY \
     TOP_ECO_CLOCK_FINE_BUFFER TOP_ECO_CLOCK_FINE_DELAY TOP_ECO_CLOCK_TRIM_CELLS
@@ -128,6 +128,7 @@ $(TOP)/reports/6_detail_place.ir.rpt: $(TOP)/6_detail_place.odb $(TOP)/bumps.csv
 # Clock trees, global and detailed route, ECO: slow and fast corners in one session, each stage's
 # summary lines (STAGE) taken from its log
 TOP_PART_LIBS = $(foreach corner,slow typical fast,$(subst _slow.lib,_$(corner).lib,$(TOP_PART_LIB)))
+TOP_PART_INSERTIONS = $(foreach corner,slow fast,$(subst _slow.lib,_$(corner).insertion,$(TOP_PART_LIB)))
 TOP_TREE_RUN = $(call top_env,$(1)) TOP_CORNERS='$(TOP_TREE_CORNERS)' $(TOP_LAYPNR) -log $(TOP)/logs/$(2).log flow/top_$(3).tcl \
     > /dev/null; status=$$?; grep -E "^(STAGE|ECO|CLOCK|Clocked)" $(TOP)/logs/$(2).log; exit $$status
 
@@ -140,7 +141,7 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.inputs
 
 $(TOP)/8_global_route.inputs: $(TOP)/7_cts.odb FORCE
 	@$(STAMP) $@ $(call settings,$(TOP_ROUTE_SETTINGS)) -- $< flow/top_global_route.tcl $(TOP_COMMON) \
-	    $(TOP_PART_LIBS) $(TOP_SDC_FUNC) $(SDC_SHARED)
+	    $(TOP_PART_LIBS) $(TOP_PART_INSERTIONS) $(TOP_SDC_FUNC) $(SDC_SHARED)
 
 $(TOP)/8_global_route.odb: $(TOP)/8_global_route.inputs
 	TOP_CONGESTION_REPORT=$(TOP)/reports/8_congestion.rpt \
@@ -155,11 +156,25 @@ $(TOP)/9_detail_route.odb $(TOP)/9_detail_route.def &: $(TOP)/9_detail_route.inp
 	    $(call TOP_TREE_RUN,$(TOP_ROUTE_SETTINGS),9_detail_route,detail_route)
 
 $(TOP)/10_eco.inputs: $(TOP)/9_detail_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(TOP_ECO_SETTINGS)) -- $< flow/top_eco.tcl $(TOP_COMMON) \
-	    $(TOP_PART_LIBS) $(TOP_SDC_FUNC) $(SDC_SHARED)
+	@$(STAMP) $@ $(call settings,$(TOP_ECO_SETTINGS)) -- $< flow/top_eco.tcl flow/top_eco_repair.tcl $(TOP_COMMON) \
+	    $(TOP_PART_LIBS) $(TOP_PART_INSERTIONS) $(TOP_SDC_FUNC) $(SDC_SHARED)
+
+# The clock pins are balanced with both corners loaded. Repair then runs one corner a session, as sign-off
+# times: hold at the fast and the slow corner, setup at the slow one, hold at the fast one again, and a
+# report at each corner.
+TOP_ECO_RUN = $(call top_env,$(TOP_ECO_SETTINGS)) TOP_ECO_DRC_REPORT=$(TOP)/reports/10_eco.drc.rpt TOP_CORNERS='$(2)' \
+    TOP_ECO_STEP=$(1) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) $(TOP_LAYPNR) -log $(TOP)/logs/$(notdir $(basename $(4))).log \
+    flow/top_eco$(if $(filter balance,$(1)),,_repair).tcl > /dev/null; status=$$?; \
+    grep -E "^(STAGE|ECO|BALANCE)" $(TOP)/logs/$(notdir $(basename $(4))).log; exit $$status
 
 $(TOP)/10_eco.odb: $(TOP)/10_eco.inputs
-	TOP_ECO_DRC_REPORT=$(TOP)/reports/10_eco.drc.rpt $(call TOP_TREE_RUN,$(TOP_ECO_SETTINGS),10_eco,eco)
+	$(call TOP_ECO_RUN,balance,slow fast,$(TOP)/9_detail_route.odb,$(TOP)/10_eco.balance.odb)
+	$(call TOP_ECO_RUN,hold,fast,$(TOP)/10_eco.balance.odb,$(TOP)/10_eco.hold_fast.odb)
+	$(call TOP_ECO_RUN,hold,slow,$(TOP)/10_eco.hold_fast.odb,$(TOP)/10_eco.hold_slow.odb)
+	$(call TOP_ECO_RUN,setup,slow,$(TOP)/10_eco.hold_slow.odb,$(TOP)/10_eco.setup.odb)
+	$(call TOP_ECO_RUN,hold,fast,$(TOP)/10_eco.setup.odb,$(TOP)/10_eco.odb)
+	$(call TOP_ECO_RUN,report,slow,$(TOP)/10_eco.odb,$(TOP)/10_eco.report_slow.odb)
+	$(call TOP_ECO_RUN,report,fast,$(TOP)/10_eco.odb,$(TOP)/10_eco.report_fast.odb)
 
 # Finishing: fill, final database, DEF and netlist
 $(TOP)/11_final.inputs: $(TOP)/10_eco.odb FORCE
