@@ -14,6 +14,17 @@ set output [file rootname $::env(ECO_OUTPUT)]
 set violations $::env(RESULTS_DIR)/reports/[file tail $output].drc.rpt
 source flow/vt_recover.tcl
 
+# Time on sign-off's extraction of the database as it stands. The constraints are read again once the wires
+# are known, because each port budget counts from the register nearest the mean clock arrival at the moment
+# they are read, and the loads that they set are timed rightly only once the parasitics are read after them.
+# Chosen before the wires were read, that register left the flow's hold 2.7 ps above sign-off's.
+proc time_extracted {stem} {
+    set spef [signoff_parasitics $stem]
+    read_parasitics $spef
+    read_sdc $::env(SDC_FILE)
+    read_parasitics $spef
+}
+
 proc router_markers {file} {
     if {![file exists $file]} { return 0 }
     set channel [open $file]
@@ -23,7 +34,7 @@ proc router_markers {file} {
 }
 
 # Count what is left on sign-off's extraction
-read_parasitics [signoff_parasitics $output.start]
+time_extracted $output.start
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 file delete $violations
@@ -60,7 +71,7 @@ if {!$short && $markers == 0} {
 }
 
 # Time on sign-off's extraction
-read_parasitics [signoff_parasitics $output]
+time_extracted $output
 
 # Give back the SLVT cells that setup does not need. The flavors share outline and pins, so the wires and
 # the extraction stand.
