@@ -43,13 +43,21 @@ if {$step eq "hold"} { partition_hold_margin }
 set slack [worst_slack $side]
 set slews [slew_violations]
 set round 0
+
+# Keep the size of the input ports' buffers, chain starts included, in hold repair. At the fast corner the
+# repair made the buffer beside scan_in[35] a delay cell, which drove the 60 um wire to its first flop at
+# 411 ps of slew at the slow corner (limit 320 ps). The slow session's slew repair sized it back up, which
+# broke hold at the fast corner again. Hold repair pads behind these buffers instead.
+set port_buffers [get_cells -quiet {input* scan_in_buffer_*}]
 while {($slack < $margin || $slews > 0) && $round < $::env(TOP_ECO_ROUNDS)} {
     incr round
     puts "ECO $step round $round at $corners: slack $slack ps, $slews pins over their slew limit; repairing"
     global_route -start_incremental
     if {$step eq "hold"} {
         unset_dont_use $::env(TOP_HOLD_CELLS)
+        set_dont_touch $port_buffers
         repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+        unset_dont_touch $port_buffers
         set_dont_use $::env(TOP_HOLD_CELLS)
     } else {
         repair_timing -setup -setup_margin $margin -skip_buffer_removal

@@ -76,6 +76,9 @@ export WINDOW_CLOCK_OFFSET := -35
 # Hold margin of the ECO on the routed partition: flat timing of the top read hold inside two copies
 # 9.6 ps worse than the partition alone on the rebuilt layouts, so the ECO leaves 14 ps
 export ECO_HOLD_MARGIN := 14
+# Repair steps of the ECO, one corner a session (STEP:CORNER): hold at FF and SS, setup and the SLVT
+# recovery at SS, hold at FF again
+ECO_STEPS := hold:FF hold:SS setup:SS hold:FF
 export ECO_SETUP_MARGIN := 5
 # Setup slack that every path through a swapped cell keeps when the ECO gives SLVT cells back for LVT (the
 # worst slack where that is lower); empty swaps none

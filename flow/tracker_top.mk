@@ -105,11 +105,14 @@ TOP_ECO_CLOCK_FINE_BUFFER := BUFx4f_ASAP7_75t_L
 TOP_ECO_CLOCK_FINE_DELAY := 20.8 11.3
 # Cells that the ECO tries for each balancing buffer: every size, in each threshold voltage
 TOP_ECO_CLOCK_TRIM_CELLS := $(foreach vt,R L SL,$(foreach size,x4f x6f x8 x10 x12 x12f x16f x24,BUF$(size)_ASAP7_75t_$(vt)))
+# Repair steps after the balance, one corner a session (STEP:CORNER): hold at the fast corner, setup at the
+# slow one, hold at the fast one again, then hold and slew at the slow one, where slew binds
+TOP_ECO_STEPS := hold:fast setup:slow hold:fast hold:slow
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 5
 # Hold margin added at the partitions' pins alone, as clock uncertainty on their clock pins. The partition's
 # view leaves the late derate off its own clock path, so flat timing reads hold at its inputs worse than the
-# top alone does (flow/README_top.rst, "ECO").
+# top alone does ("Top-level layout", section "Routing").
 TOP_PARTITION_HOLD_MARGIN := 9
 
 # Finishing and views
