@@ -185,21 +185,23 @@ $(PART)/10_detail_route.odb: $(PART)/10_detail_route.inputs
 
 # The ECO on the routed database passes it through when nothing is left to fix
 $(PART)/11_eco.inputs: $(PART)/10_detail_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_VT_RECOVER_MARGIN) -- $< \
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS) ECO_STEPS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_VT_RECOVER_MARGIN) -- $< \
 	    flow/eco.tcl flow/vt_recover.tcl $(FLOW_COMMON) $(SDC_FILE) $(SDC_SHARED)
 
-# One corner a session, as sign-off times: hold at FF and SS, setup and threshold recovery at SS, hold at
-# FF again, and a report at SS
-ECO_RUN = ECO_STEP=$(1) CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
-    $(LAYPNR) -log $(PART)/logs/$(notdir $(basename $(4))).log flow/eco.tcl > /dev/null \
-    && grep -E "^(ECO|VT)" $(PART)/logs/$(notdir $(basename $(4))).log
+# One corner a session, as sign-off times, in the order of ECO_STEPS (STEP:CORNER), each step on the last
+# one's database, and a report at SS
+ECO_RUN = ECO_STEP=$(1) CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4).odb \
+    $(LAYPNR) -log $(PART)/logs/$$(basename $(4)).log flow/eco.tcl > /dev/null \
+    && grep -E "^(ECO|VT)" $(PART)/logs/$$(basename $(4)).log
 
 $(PART)/11_eco.odb: $(PART)/11_eco.inputs
-	$(call ECO_RUN,hold,FF,$(PART)/10_detail_route.odb,$(PART)/11_eco.hold_fast.odb)
-	$(call ECO_RUN,hold,SS,$(PART)/11_eco.hold_fast.odb,$(PART)/11_eco.hold_slow.odb)
-	$(call ECO_RUN,setup,SS,$(PART)/11_eco.hold_slow.odb,$(PART)/11_eco.setup.odb)
-	$(call ECO_RUN,hold,FF,$(PART)/11_eco.setup.odb,$(PART)/11_eco.odb)
-	$(call ECO_RUN,report,SS,$(PART)/11_eco.odb,$(PART)/11_eco.report.odb)
+	input=$(PART)/10_detail_route.odb; index=0; \
+	for step in $(ECO_STEPS); do \
+	    index=$$((index + 1)); output=$(PART)/11_eco.$$index.$${step%%:*}_$${step##*:}; \
+	    $(call ECO_RUN,$${step%%:*},$${step##*:},$$input,$$output) || exit 1; \
+	    input=$$output.odb; \
+	done; cp $$input $@
+	$(call ECO_RUN,report,SS,$@,$(PART)/11_eco.report)
 
 # Fill, and the final database, DEF and netlist
 $(PART)/12_final.inputs: $(PART)/11_eco.odb FORCE

@@ -24,7 +24,7 @@ TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS T
 TOP_ROUTE_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_MIN_CLOCK_LAYER TOP_TREE_CORNERS TOP_ROUTING_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_CELLS \
     TOP_CTS_BUFFER TOP_PARTITION_CLOCK_PIN TOP_PARTITION_HOLD_MARGIN TOP_PARTITION_BALANCE_STEP \
     TOP_PARTITION TOP_WEST_PREFIXES
-TOP_ECO_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO_ROUNDS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER_DELAY \
+TOP_ECO_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO_STEPS TOP_ECO_ROUNDS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER_DELAY \
     TOP_ECO_CLOCK_FINE_BUFFER TOP_ECO_CLOCK_FINE_DELAY TOP_ECO_CLOCK_TRIM_CELLS
 TOP_FINISH_SETTINGS := TOP_TREE_CORNERS TOP_FILL_CELLS
 top_env = $(foreach name,$(sort $(1)),$(name)='$($(name))')
@@ -160,21 +160,23 @@ $(TOP)/10_eco.inputs: $(TOP)/9_detail_route.odb FORCE
 	    $(TOP_PART_LIBS) $(TOP_PART_INSERTIONS) $(TOP_SDC_FUNC) $(SDC_SHARED)
 
 # The clock pins are balanced with both corners loaded. Repair then runs one corner a session, as sign-off
-# times: hold at the fast and the slow corner, setup at the slow one, hold at the fast one again, and a
-# report at each corner.
-TOP_ECO_RUN = $(call top_env,$(TOP_ECO_SETTINGS)) TOP_ECO_DRC_REPORT=$(TOP)/reports/10_eco.drc.rpt TOP_CORNERS='$(2)' \
-    TOP_ECO_STEP=$(1) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) $(TOP_LAYPNR) -log $(TOP)/logs/$(notdir $(basename $(4))).log \
-    flow/top_eco$(if $(filter balance,$(1)),,_repair).tcl > /dev/null; status=$$?; \
-    grep -E "^(STAGE|ECO|BALANCE)" $(TOP)/logs/$(notdir $(basename $(4))).log; exit $$status
+# times, in the order of TOP_ECO_STEPS (STEP:CORNER), each step on the last one's database, and a report
+# at each corner follows.
+TOP_ECO_RUN = $(call top_env,$(TOP_ECO_SETTINGS)) TOP_ECO_DRC_REPORT=$(TOP)/reports/10_eco.drc.rpt TOP_CORNERS="$(2)" \
+    TOP_ECO_STEP=$(1) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4).odb $(TOP_LAYPNR) -log $(TOP)/logs/$$(basename $(4)).log \
+    flow/top_eco$(5).tcl > /dev/null || { grep -E "^(ECO|BALANCE)|rror" $(TOP)/logs/$$(basename $(4)).log; exit 1; }; \
+    grep -E "^(ECO|BALANCE)" $(TOP)/logs/$$(basename $(4)).log
 
 $(TOP)/10_eco.odb: $(TOP)/10_eco.inputs
-	$(call TOP_ECO_RUN,balance,slow fast,$(TOP)/9_detail_route.odb,$(TOP)/10_eco.balance.odb)
-	$(call TOP_ECO_RUN,hold,fast,$(TOP)/10_eco.balance.odb,$(TOP)/10_eco.hold_fast.odb)
-	$(call TOP_ECO_RUN,hold,slow,$(TOP)/10_eco.hold_fast.odb,$(TOP)/10_eco.hold_slow.odb)
-	$(call TOP_ECO_RUN,setup,slow,$(TOP)/10_eco.hold_slow.odb,$(TOP)/10_eco.setup.odb)
-	$(call TOP_ECO_RUN,hold,fast,$(TOP)/10_eco.setup.odb,$(TOP)/10_eco.odb)
-	$(call TOP_ECO_RUN,report,slow,$(TOP)/10_eco.odb,$(TOP)/10_eco.report_slow.odb)
-	$(call TOP_ECO_RUN,report,fast,$(TOP)/10_eco.odb,$(TOP)/10_eco.report_fast.odb)
+	$(call TOP_ECO_RUN,balance,slow fast,$(TOP)/9_detail_route.odb,$(TOP)/10_eco.balance)
+	input=$(TOP)/10_eco.balance.odb; index=0; \
+	for step in $(TOP_ECO_STEPS); do \
+	    index=$$((index + 1)); output=$(TOP)/10_eco.$$index.$${step%%:*}_$${step##*:}; \
+	    $(call TOP_ECO_RUN,$${step%%:*},$${step##*:},$$input,$$output,_repair); \
+	    input=$$output.odb; \
+	done; cp $$input $@
+	$(call TOP_ECO_RUN,report,slow,$@,$(TOP)/10_eco.report_slow,_repair)
+	$(call TOP_ECO_RUN,report,fast,$@,$(TOP)/10_eco.report_fast,_repair)
 
 # Finishing: fill, final database, DEF and netlist
 $(TOP)/11_final.inputs: $(TOP)/10_eco.odb FORCE
