@@ -261,3 +261,14 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 0
      - 6,543 um2 cells, 77%, drop 0.89%
+   * - `vt_recovery.rst`
+     - 20e55dc with the recovery of 9910944 added to its ECO
+     - partition
+     - the ECO and the finish stage from release 1.1's detailed route, twice, with and without the recovery
+     - +17.6
+     - 0
+     - 
+     - +13.2 (FF)
+     - 
+     - 0
+     - 5,711 um2 cells, SLVT 7.9% of the cells (19.8% before)
