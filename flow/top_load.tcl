@@ -123,8 +123,8 @@ proc balance_partition_clocks {step} {
     }
 }
 
-# Ask more hold slack of the checks inside the partitions' views alone. The view's hold arcs leave out the
-# late derate on the partition's own clock path, which flat timing applies ("Top-level layout", section "Routing").
+# Ask more hold slack of the checks inside the partitions' views alone, where flat timing read hold at the
+# scan inputs up to 3.1 ps worse than the view ("Top-level layout", section "Routing")
 proc partition_hold_margin {} {
     set channel [open $::env(TOP_SDC_FUNC)]
     set found [regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_core\]} [read $channel] -> base]

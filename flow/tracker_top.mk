@@ -110,10 +110,10 @@ TOP_ECO_CLOCK_TRIM_CELLS := $(foreach vt,R L SL,$(foreach size,x4f x6f x8 x10 x1
 TOP_ECO_STEPS := hold:fast setup:slow hold:fast hold:slow
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 5
-# Hold margin added at the partitions' pins alone, as clock uncertainty on their clock pins. The partition's
-# view leaves the late derate off its own clock path, so flat timing reads hold at its inputs worse than the
-# top alone does ("Top-level layout", section "Routing").
-TOP_PARTITION_HOLD_MARGIN := 9
+# Hold margin added at the partitions' pins alone, as clock uncertainty on their clock pins. On release 1.1's
+# layouts, hold through the partition's view stood within 0.1 ps of flat timing at the pins that the top's
+# registers drive, and up to 3.1 ps above it at the scan inputs (functional mode, fast corner).
+TOP_PARTITION_HOLD_MARGIN := 4
 
 # Finishing and views
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
