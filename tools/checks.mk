@@ -18,11 +18,12 @@ PART_VIEWS ?= build/tracker_part/views
 TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
 
 .PHONY: check-own check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing \
-    check-top-liberty flat-estimates test-own-checks scan-fixture
+    check-view-timing check-top-liberty flat-estimates test-own-checks scan-fixture
 
 check-own:
 	@failed=""; \
-	for check in check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing check-top-liberty; do \
+	for check in check-fourstate check-scan check-vt check-ir check-idle-power check-flat-timing check-view-timing \
+	    check-top-liberty; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-own:$$failed"; exit 1; fi; \
@@ -104,6 +105,21 @@ check-flat-timing:
 	    --part-spef $(PART_SPEF) --top-spef $(TOP_SPEF) $(foreach mode,$(FLAT_MODES),--mode $(mode)) \
 	    --corners "$(FLAT_CORNERS)" --clocks $(FLAT_CLOCKS) --out $(CHECKS_OUT)/timing --threads $(CHECK_THREADS) \
 	    --timeout $(CHECK_TIMEOUT)
+
+# The partition's views against flat timing, at every input pin group of the four copies. The hold margin is the
+# top ECO's margin at the partitions' pins (TOP_PARTITION_HOLD_MARGIN in flow/tracker_top.mk), which must cover
+# the views, and the setup margin the ECO's (TOP_ECO_SETUP_MARGIN).
+VIEW_MODES ?= $(FLAT_MODES)
+VIEW_HOLD_CORNERS ?= FF
+VIEW_SETUP_CORNERS ?= SS
+VIEW_HOLD_MARGIN ?= 4
+VIEW_SETUP_MARGIN ?= 5
+
+check-view-timing:
+	PLATFORM_DIR=$(ASAP7) python3 checks/view_timing.py --part-netlist $(PART_FINAL) --top-netlist $(TOP_FINAL) \
+	    --part-spef $(PART_SPEF) --top-spef $(TOP_SPEF) --part-views $(PART_VIEWS) $(foreach mode,$(VIEW_MODES),--mode $(mode)) \
+	    --hold-corners "$(VIEW_HOLD_CORNERS)" --setup-corners "$(VIEW_SETUP_CORNERS)" --hold-margin $(VIEW_HOLD_MARGIN) \
+	    --setup-margin $(VIEW_SETUP_MARGIN) --out $(CHECKS_OUT)/views --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 # The top's Liberty view against its flat timing, port by port, at the slow and fast corners
 TOP_LIBERTY ?= build/tracker_top/views/tracker_top_CORNER.lib
@@ -214,6 +230,12 @@ test-own-checks: $(CHECKS_OUT)/cells/cells.v
 	@echo "flat timing with the core period cut to 500 ps"
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
 	    FLAT_MODES=func=tests/cases/flat_timing/tracker_top.func.short.sdc FLAT_CORNERS=SS,flat_timing,^FAIL flat timing: worst slack)
+	@echo "partition views against flat timing, with the fast view's hold checks 30 ps looser"
+	@mkdir -p $(TEST_OUT)/views
+	@python3 tests/cases/view_timing/looser_hold.py $(PART_VIEWS)/tracker_part_fast.lib $(TEST_OUT)/views/tracker_part_fast.lib
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-view-timing CHECKS_OUT=$(TEST_OUT) \
+	    PART_VIEWS=$(TEST_OUT)/views VIEW_MODES=func=constraints/tracker_top.func.sdc VIEW_SETUP_CORNERS=,view_timing,^FAIL view timing: the view stands above)
+	@grep -E "^  [a-z_]+ +u_part[0-3] +[-0-9.]+ +[-0-9.]+ +[2-9][0-9]\.[0-9]{2} .*<$$" $(TEST_OUT)/view_timing.log
 	@echo "top Liberty view with its output arcs 100 ps faster"
 	@python3 tests/cases/top_liberty/faster.py $(subst CORNER,slow,$(TOP_LIBERTY)) $(TEST_OUT)/tracker_top_slow.faster.lib
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-top-liberty CHECKS_OUT=$(TEST_OUT) \
