@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-from sta_sessions import add_flat_arguments, missing_inputs, run_session, run_sessions
+from spef_stitch import StitchError
+from sta_sessions import add_flat_arguments, annotation, missing_inputs, run_session, run_sessions, stitch_parasitics
 
 HERE = Path(__file__).resolve().parent
 
@@ -42,6 +43,12 @@ print(f"flat timing of tracker_top with four copies of tracker_part, clocks {arg
 print(f"  netlists {args.top_netlist}, {args.part_netlist}")
 print(f"  parasitics {args.top_spef}, {args.part_spef} (CORNER in {', '.join(corners)})")
 
+# Stitch the parasitics into one flat file for each corner
+try:
+    parasitics = stitch_parasitics(args, corners, out)
+except StitchError as error:
+    fail(f"cannot stitch the parasitics: {error}")
+
 
 def session(mode, sdc, corner):
     log = out / f"{mode}.{corner}.log"
@@ -49,8 +56,7 @@ def session(mode, sdc, corner):
     arrivals_wanted = "1" if args.clocks == "propagated" and mode == modes[0][0] else "0"
     environment = dict(os.environ, FLAT_ARRIVALS=arrivals_wanted, FLAT_CORNER=corner, FLAT_SDC=sdc, FLAT_CLOCKS=args.clocks,
                        FLAT_PART_NETLIST=args.part_netlist, FLAT_TOP_NETLIST=args.top_netlist,
-                       FLAT_PART_SPEF=args.part_spef.replace("CORNER", corner),
-                       FLAT_TOP_SPEF=args.top_spef.replace("CORNER", corner), CHECK_THREADS=str(threads))
+                       FLAT_SPEF=str(parasitics[corner]), CHECK_THREADS=str(threads))
     print(f"running {mode} at {corner}, log {log}", flush=True)
     status = run_session(args, HERE / "timing" / "flat_timing.tcl", log, environment)
     if status is None:
@@ -64,7 +70,7 @@ finished = run_sessions(args, session, jobs)
 SLACK = re.compile(r"^FLAT (setup|hold) wns (\S+) tns (\S+) failing (\d+)$")
 ARRIVAL = re.compile(r"^FLAT arrival (u_part\d) clock_pin (\S+) registers (\S+) count (\d+)$")
 TOP = re.compile(r"^FLAT arrival top registers (\S+) count (\d+)$")
-results, arrivals, problems = {}, {}, []
+results, arrivals, problems, unannotated = {}, {}, [], {}
 for mode, corner, status, log in finished:
     if status is None:
         problems.append(f"{mode}/{corner} {log}")
@@ -89,11 +95,25 @@ for mode, corner, status, log in finished:
     for kind in ("setup", "hold"):
         if (mode, corner, kind) not in results:
             problems.append(f"{mode}/{corner}: no {kind} slack in {log}")
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-    if unannotated and int(unannotated.group(1)) > 0:
-        print(f"note: {mode}/{corner} has {unannotated.group(1)} drivers without parasitics")
+    counts, loaded, missing = annotation(lines, "FLAT")
+    if missing:
+        problems.append(f"{mode}/{corner}: the annotation report lacks {', '.join(missing)}")
+    else:
+        unannotated[(mode, corner)] = (counts, loaded)
 
-# Summarize
+# Summarize the parasitics. A driver on a net without a load has no wire to extract, so only drivers with a
+# load must be annotated, and every one of them in full.
+faults = []
+print(f"{'mode':6s} {'corner':6s} {'unannotated drivers':>20s} {'with a load':>12s} {'partially annotated':>20s}")
+for (mode, corner), (counts, loaded) in unannotated.items():
+    print(f"{mode:6s} {corner:6s} {counts['unannotated']:20d} {counts['loaded']:12d} {counts['partially unannotated']:20d}")
+    if counts["loaded"]:
+        faults.append(f"{mode}/{corner}: {counts['loaded']} drivers with a load have no parasitics, first {loaded[0]}")
+    if counts["partially unannotated"]:
+        faults.append(f"{mode}/{corner}: {counts['partially unannotated']} drivers are partially annotated")
+print("limit: no driver with a load may lack parasitics, in full or in part")
+
+# Summarize the slack
 print(f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'fails':>6s} {'hold WNS':>9s} {'hold TNS':>9s} {'fails':>6s}  (ps)")
 worst = None
 for mode, _ in modes:
@@ -127,6 +147,10 @@ if problems:
     for problem in problems:
         print(f"error: {problem}")
     fail(f"{len(problems)} of {len(jobs)} sessions gave no result")
+if faults:
+    for fault in faults:
+        print(f"error: {fault}")
+    fail(f"parasitics missing in {len(faults)} of {len(jobs)} sessions")
 if worst[0] < 0:
     print(f"FAIL flat timing: worst slack {worst[0]:.1f} ps ({worst[1]}), clocks {args.clocks}")
     sys.exit(1)

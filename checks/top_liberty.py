@@ -8,7 +8,8 @@ import sys
 import threading
 from pathlib import Path
 
-from sta_sessions import add_flat_arguments, missing_inputs, run_session, run_sessions
+from spef_stitch import StitchError
+from sta_sessions import add_flat_arguments, annotation, missing_inputs, run_session, run_sessions, stitch_parasitics
 
 HERE = Path(__file__).resolve().parent
 PRINTING = threading.Lock()
@@ -59,14 +60,19 @@ with open(wrapper, "w") as stream:
     stream.write(f"  tracker_top u_model ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
 print(f"wrapped the view in {wrapper}: {len(names)} ports")
 
+# Stitch the parasitics into one flat file for each corner
+try:
+    parasitics = stitch_parasitics(args, views, out)
+except StitchError as error:
+    fail(f"cannot stitch the parasitics: {error}")
+
 
 def session(kind, corner):
     log = out / f"{kind}.{corner}.log"
     environment = dict(os.environ, LIBERTY_KIND=kind, LIBERTY_CORNER=corner, LIBERTY_SDC=args.sdc,
                        LIBERTY_VIEW=views[corner], LIBERTY_WRAPPER=str(wrapper),
                        LIBERTY_PART_NETLIST=args.part_netlist, LIBERTY_TOP_NETLIST=args.top_netlist,
-                       LIBERTY_PART_SPEF=args.part_spef.replace("CORNER", corner),
-                       LIBERTY_TOP_SPEF=args.top_spef.replace("CORNER", corner),
+                       LIBERTY_SPEF=str(parasitics[corner]),
                        CHECK_THREADS=str(max(1, args.threads // args.sessions)))
     with PRINTING:
         print(f"running the {kind} top at {corner}, log {log}", flush=True)
@@ -77,6 +83,17 @@ def session(kind, corner):
     if status != 0 or not any(line.startswith("LIBERTY DONE") for line in lines):
         errors = [line for line in lines if "rror" in line][:3]
         return kind, corner, None, f"ended with status {status}: {'; '.join(errors) or 'see ' + str(log)}"
+
+    # Check that every driver with a load has its parasitics in full
+    if kind == "flat":
+        counts, loaded, missing = annotation(lines, "LIBERTY")
+        if missing:
+            return kind, corner, None, f"the annotation report in {log} lacks {', '.join(missing)}"
+        if counts["loaded"] or counts["partially unannotated"]:
+            return kind, corner, None, (f"{counts['loaded']} drivers with a load have no parasitics and "
+                                        f"{counts['partially unannotated']} are partially annotated, in {log}")
+        with PRINTING:
+            print(f"flat at {corner}: {counts['unannotated']} drivers without parasitics, none with a load", flush=True)
     slacks = {}
     for line in lines:
         if not line.startswith("PORT "):

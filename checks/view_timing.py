@@ -8,8 +8,8 @@ import sys
 import threading
 from pathlib import Path
 
-from boundary_spef import SpefError, stitch
-from sta_sessions import add_flat_arguments, missing_inputs, run_session, run_sessions
+from spef_stitch import StitchError
+from sta_sessions import add_flat_arguments, annotation, missing_inputs, run_session, run_sessions, stitch_parasitics
 
 HERE = Path(__file__).resolve().parent
 PRINTING = threading.Lock()
@@ -25,8 +25,6 @@ parser.add_argument("--hold-corners", default="FF")
 parser.add_argument("--setup-corners", default="SS")
 parser.add_argument("--hold-margin", type=float, required=True, help="ps the view's hold slack may stand above flat")
 parser.add_argument("--setup-margin", type=float, required=True, help="ps the view's setup slack may stand above flat")
-parser.add_argument("--boundary", choices=("joined", "top"), default="joined",
-                    help="flat parasitics of the nets across the partition pins: joined, or the top's half alone")
 parser.add_argument("--budgets", choices=("top", "all"), default="top",
                     help="flat port budgets count from the top's registers, as through the view, or from all")
 args = parser.parse_args()
@@ -61,28 +59,15 @@ out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 print("partition views against flat timing of tracker_top, at every input pin group of u_part0 to u_part3")
 print(f"  netlists {args.top_netlist}, {args.part_netlist}")
-print(f"  parasitics {args.top_spef}, {args.part_spef} (CORNER in {', '.join(corners)}), boundary nets {args.boundary}, "
+print(f"  parasitics {args.top_spef}, {args.part_spef} (CORNER in {', '.join(corners)}), stitched flat, "
       f"flat port budgets from {args.budgets} registers")
 print(f"  views {', '.join(views.values())}")
 
-# Join the boundary nets once for each pair of parasitics
-boundary = {corner: "" for corner in corners}
-if args.boundary == "joined":
-    written = {}
-    for corner in corners:
-        pair = (args.top_spef.replace("CORNER", corner), args.part_spef.replace("CORNER", corner))
-        if pair not in written:
-            target = out / f"boundary.{corner}.spef"
-            print(f"joining the boundary nets of {pair[0]} and {pair[1]} into {target}", flush=True)
-            try:
-                count = stitch(pair[0], pair[1], INSTANCES, target)
-            except (SpefError, OSError, ValueError) as error:
-                fail(f"cannot join the boundary nets: {error}")
-            if count == 0:
-                fail(f"no net of {pair[0]} reaches a partition pin")
-            print(f"  {count} nets")
-            written[pair] = str(target)
-        boundary[corner] = written[pair]
+# Stitch both levels' parasitics into one flat file for each corner
+try:
+    flat_spef = stitch_parasitics(args, corners, out)
+except StitchError as error:
+    fail(f"cannot stitch the parasitics: {error}")
 
 
 def session(kind, mode, sdc, corner):
@@ -90,7 +75,7 @@ def session(kind, mode, sdc, corner):
     environment = dict(os.environ, VIEW_KIND=kind, VIEW_CORNER=corner, VIEW_SDC=sdc, VIEW_PART_LIB=views[corner],
                        VIEW_PART_NETLIST=args.part_netlist, VIEW_TOP_NETLIST=args.top_netlist,
                        VIEW_PART_SPEF=args.part_spef.replace("CORNER", corner),
-                       VIEW_TOP_SPEF=args.top_spef.replace("CORNER", corner), VIEW_BOUNDARY_SPEF=boundary[corner],
+                       VIEW_TOP_SPEF=args.top_spef.replace("CORNER", corner), VIEW_FLAT_SPEF=str(flat_spef[corner]),
                        VIEW_BUDGETS=args.budgets,
                        CHECK_THREADS=str(max(1, args.threads // args.sessions)))
     with PRINTING:
@@ -103,8 +88,16 @@ def session(kind, mode, sdc, corner):
         errors = [line for line in lines if "rror" in line][:3]
         return kind, mode, corner, None, f"ended with status {status}: {'; '.join(errors) or 'see ' + str(log)}"
     found = {"slack": {}, "pin": {}, "reference": {}, "gates": None}
+
+    # Every driver with a load must carry parasitics, in full
+    counts, loaded, absent = annotation(lines, "VIEW")
+    if absent:
+        return kind, mode, corner, None, f"the annotation report in {log} lacks {', '.join(absent)}"
+    if counts["loaded"] or counts["partially unannotated"]:
+        return kind, mode, corner, None, (f"parasitics missing: {counts['loaded']} drivers with a load unannotated, "
+                                          f"{counts['partially unannotated']} partially annotated, first {(loaded or ['-'])[0]}")
     for line in lines:
-        if not line.startswith("VIEW "):
+        if not line.startswith("VIEW ") or line.startswith("VIEW unannotated"):
             continue
         words = line.split()
         try:

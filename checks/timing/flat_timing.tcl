@@ -6,6 +6,8 @@ sta::set_thread_count $::env(CHECK_THREADS)
 
 # Read the cells and macros of the corner
 source [file join [file dirname [file normalize [info script]]] .. cells.tcl]
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+source [file join [file dirname [file normalize [info script]]] top_session.tcl]
 read_cell_libraries $platform $corner
 read_memory_libraries $platform
 
@@ -23,18 +25,25 @@ foreach partition $partitions {
     }
 }
 
-# Read each copy's parasitics, then the top's
-foreach partition $partitions {
-    puts "reading $::env(FLAT_PART_SPEF) for $partition"
-    read_spef -path $partition $::env(FLAT_PART_SPEF)
-}
-puts "reading $::env(FLAT_TOP_SPEF)"
-read_spef $::env(FLAT_TOP_SPEF)
+# Read the parasitics of the top and its partitions, stitched into one flat file
+# The timer keeps one network for each net, so a net that crosses a partition pin loses one level's wire when
+# each level's SPEF is read on its own.
+puts "reading $::env(FLAT_SPEF)"
+read_spef $::env(FLAT_SPEF)
 
-# Read the mode's constraints. The SDC sources files relative to the project's root.
-set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+# Read the mode's constraints, relative to the project's root. Behind the tree, the port budgets count from
+# the top's own registers, as in the top's flow and its sign-off, and the clock gates are opened in shift.
 puts "reading $::env(FLAT_SDC), clocks $::env(FLAT_CLOCKS)"
-read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    if {[catch {read_top_constraints $::env(FLAT_SDC) $partitions} message]} {
+        puts "FLAT ERROR: $message"
+        exit 1
+    }
+    puts "FLAT gates opened [open_clock_gates]"
+} else {
+    set ::clock_tree_built 0
+    read_sdc $::env(FLAT_SDC)
+}
 
 # Derate the partition's memories as its own constraints do, since they come with a typical view only
 foreach macro {fakeregfile_64x64 fakeram7_64x256} {
@@ -45,8 +54,8 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-# Report slack
-report_parasitic_annotation
+# Report the drivers without parasitics, then slack
+report_unannotated_drivers FLAT
 foreach {kind delay} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]

@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(LIBERTY_CORNER)
 sta::set_thread_count $::env(CHECK_THREADS)
 source [file join [file dirname [file normalize [info script]]] .. cells.tcl]
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 
 # Link the flat top with its partitions and their parasitics, or the view inside a wrapper of the same ports
 if {$::env(LIBERTY_KIND) eq "flat"} {
@@ -13,12 +14,8 @@ if {$::env(LIBERTY_KIND) eq "flat"} {
     read_verilog $::env(LIBERTY_PART_NETLIST)
     read_verilog $::env(LIBERTY_TOP_NETLIST)
     link_design tracker_top
-    foreach partition {u_part0 u_part1 u_part2 u_part3} {
-        puts "reading $::env(LIBERTY_PART_SPEF) for $partition"
-        read_spef -path $partition $::env(LIBERTY_PART_SPEF)
-    }
-    puts "reading $::env(LIBERTY_TOP_SPEF)"
-    read_spef $::env(LIBERTY_TOP_SPEF)
+    puts "reading $::env(LIBERTY_SPEF)"
+    read_spef $::env(LIBERTY_SPEF)
 } else {
     # Read the view first, since the first library sets the units of the constraints
     puts "reading $::env(LIBERTY_VIEW)"
@@ -51,7 +48,9 @@ unset_path_exceptions -from [all_inputs]
 unset_path_exceptions -to [all_outputs]
 
 # Report the setup slack of every port but the clocks
-report_parasitic_annotation
+if {$::env(LIBERTY_KIND) eq "flat"} {
+    report_unannotated_drivers LIBERTY
+}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }

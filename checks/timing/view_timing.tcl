@@ -5,6 +5,8 @@ set corner $::env(VIEW_CORNER)
 set kind $::env(VIEW_KIND)
 sta::set_thread_count $::env(CHECK_THREADS)
 source [file join [file dirname [file normalize [info script]]] .. cells.tcl]
+source [file join [file dirname [file normalize [info script]]] top_session.tcl]
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
 # Read the cells and macros of the corner
@@ -56,62 +58,24 @@ proc pin_constant {pin} {
     return ""
 }
 
-# Read the parasitics: in the flat session each partition copy's, the top's, then the boundary nets joined
-# across the partition pins, which replace the top's half that the timer would otherwise keep alone
+# Read the parasitics: the top's through the view, or flat both levels stitched into one file, so that the nets
+# that cross a partition pin keep the wires of both levels
 if {$kind eq "flat"} {
-    foreach partition $partitions {
-        puts "reading $::env(VIEW_PART_SPEF) for $partition"
-        read_spef -path $partition $::env(VIEW_PART_SPEF)
-    }
-}
-puts "reading $::env(VIEW_TOP_SPEF)"
-read_spef $::env(VIEW_TOP_SPEF)
-if {$kind eq "flat" && $::env(VIEW_BOUNDARY_SPEF) ne ""} {
-    puts "reading $::env(VIEW_BOUNDARY_SPEF)"
-    read_spef $::env(VIEW_BOUNDARY_SPEF)
+    puts "reading $::env(VIEW_FLAT_SPEF)"
+    read_spef $::env(VIEW_FLAT_SPEF)
+} else {
+    puts "reading $::env(VIEW_TOP_SPEF)"
+    read_spef $::env(VIEW_TOP_SPEF)
 }
 
-# Read the mode's constraints as the top's flow reads them. The port budgets count from the register nearest
-# the mean clock arrival, which the top's flow takes among the top's own registers, the partition being a
-# macro there. The buffer before each partition's clock pin is cut while the constraints are read, so that
-# neither the view's clock pin nor, flat, the partition's registers count, unless VIEW_BUDGETS asks for every
-# register flat as the flat timing check takes them.
-set ::clock_tree_built 1
-set cut {}
-if {$kind eq "view" || $::env(VIEW_BUDGETS) eq "top"} {
-    foreach partition $partitions {
-        set net [get_nets -of_objects [get_pins $partition/clk_core]]
-        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-        set others [lsearch -all -inline -not [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            get_full_name $pin }] $partition/clk_core]
-        if {[llength $drivers] != 1 || [llength $others]} {
-            puts "VIEW ERROR: the clock net of $partition has [llength $drivers] drivers and loads [join $others]"
-            exit 1
-        }
-        lappend cut [get_cells -of_objects $drivers]
-    }
-    set_disable_timing $cut
+# Read the mode's constraints as the top's flow reads them, and open the clock gates in shift
+if {[catch {read_top_constraints $::env(VIEW_SDC) $partitions \
+        [expr {$kind eq "view" ? "top" : $::env(VIEW_BUDGETS)}]} message]} {
+    puts "VIEW ERROR: $message"
+    exit 1
 }
-puts "reading $::env(VIEW_SDC)"
-read_sdc $::env(VIEW_SDC)
-if {[llength $cut]} {
-    unset_disable_timing $cut
-}
-set_propagated_clock [all_clocks]
 suppress_msg 1010
-
-# Take the clock gates' scan enables out of case analysis where it holds them at 1. The timer then drops the
-# gates' unconditional clock arc, because the conditional fall arc's condition is true, and no rising edge
-# reaches a register behind a gate (shift mode).
-set opened 0
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-    set enable [get_pins -quiet [get_full_name $gate]/SE]
-    if {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
-        set_logic_dc $enable
-        incr opened
-    }
-}
-puts "VIEW GATES $opened"
+puts "VIEW GATES [open_clock_gates]"
 
 # Derate the partition's memories as its own constraints do, since they come with a typical view only
 if {$kind eq "flat"} {
@@ -120,7 +84,7 @@ if {$kind eq "flat"} {
         set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
     }
 }
-report_parasitic_annotation
+report_unannotated_drivers VIEW
 
 # Name the reference pin of each clock's port budgets, with its early and late arrival
 foreach name [lsort [array names ::clock_arrival::chosen]] {
