@@ -236,6 +236,15 @@ test-own-checks: $(CHECKS_OUT)/cells/cells.v
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-view-timing CHECKS_OUT=$(TEST_OUT) \
 	    PART_VIEWS=$(TEST_OUT)/views VIEW_MODES=func=constraints/tracker_top.func.sdc VIEW_SETUP_CORNERS=,view_timing,^FAIL view timing: the view stands above)
 	@grep -E "^  [a-z_]+ +u_part[0-3] +[-0-9.]+ +[-0-9.]+ +[2-9][0-9]\.[0-9]{2} .*<$$" $(TEST_OUT)/view_timing.log
+	@echo "flat timing with the partition's parasitics cut short"
+	@python3 tests/cases/flat_timing/bad_spef.py cut $(subst CORNER,SS,$(PART_SPEF)) $(TEST_OUT)/tracker_part_SS.cut.spef
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
+	    PART_SPEF=$(TEST_OUT)/tracker_part_CORNER.cut.spef FLAT_CORNERS=SS,flat_spef_cut,^FAIL flat timing: cannot stitch the parasitics: .*cut short)
+	@echo "flat timing without the partition's clock net"
+	@python3 tests/cases/flat_timing/bad_spef.py drop $(subst CORNER,SS,$(PART_SPEF)) $(TEST_OUT)/tracker_part_SS.drop.spef
+	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-flat-timing CHECKS_OUT=$(TEST_OUT) \
+	    PART_SPEF=$(TEST_OUT)/tracker_part_CORNER.drop.spef FLAT_MODES=func=constraints/tracker_top.func.sdc FLAT_CORNERS=SS,flat_spef_drop,^FAIL flat timing: parasitics missing)
+	@grep -E "partition pins without a net in the partition SPEF: 4," $(TEST_OUT)/flat_spef_drop.log
 	@echo "top Liberty view with its output arcs 100 ps faster"
 	@python3 tests/cases/top_liberty/faster.py $(subst CORNER,slow,$(TOP_LIBERTY)) $(TEST_OUT)/tracker_top_slow.faster.lib
 	@$(call expect_fail,$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-top-liberty CHECKS_OUT=$(TEST_OUT) \
