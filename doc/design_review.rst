@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed against the requirements before design work. Each finding below was shown with a concrete failing case and has been fixed in the specification or the layout. A second reading of the plan added findings S1 to S5, a reading of the first full pass added C1 to C6, and a reading of release 1.0 added C7 to C9. The last column names the test, run or check that covers each finding, as it stands in the repository.
+The architecture plan was reviewed against the requirements before design work. Each finding below was shown with a concrete failing case and has been fixed in the specification or the layout. A second reading of the plan added findings S1 to S5, a reading of the first full pass added C1 to C6, and a reading of release 1.0 added C7 to C9, and a reading of release 1.1 added C10 to C15. The last column names the test, run or check that covers each finding, as it stands in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The architecture plan was reviewed against the requirements before design work. 
      - low
      - The top's M5 pair beside the partitions stood in their halo, over no rail, so the rails beside them hung from the spine's first strap 12 um away. The pair now stands over the west end of those rows, with a via stack on every rail.
      - Run "Top VSS drop beside the partitions" (1.225% to 0.907%), run "Release 1.1".
+   * - C10
+     - The top's clock pin balance took the partitions' insertion delays from settings typed by hand (239 and 137 ps), read from flat timing of an earlier layout, 6 and 4 ps short of the partition it balanced. A new partition layout left the top balanced to the old figures without a warning, and the partitions' registers stood up to 7.3 ps after the top's at SS.
+     - medium
+     - The partition's view stage writes the mean register arrival from `clk_core` for pin slews of 0 to 40 ps next to each Liberty view, and the top interpolates it at each pin's slew; the stages that balance hash the tables and stop without them. The trim tries every buffer size in three threshold voltages, which moves the corners apart.
+     - Run "Release 1.2" and its flat timing check.
+   * - C11
+     - The top repaired hold to 14 ps at every endpoint, for a fault that the partition's view was thought to have, and its hold buffers rose from 439 to 718. Hold through the view had been compared with flat timing on one path.
+     - medium
+     - Compared at every input pin group in both modes, the views agree with flat timing within 0.12 ps but at the scan inputs (3.6 ps, the driver against the view's lumped wire); the 8.4 ps of release 1.1 came from the flat check, which lost the partition's wire behind each pin and counted port budgets from a partition's register. The top repairs hold to 5 ps and asks 4 ps more at the partitions' pins alone, and hold is repaired only on the routed design.
+     - Check "Partition views" (`make check-view-timing`), run "Release 1.2".
+   * - C12
+     - The top's setup fell from +38.3 to +6.1 ps on a path from `obs3_data` into `u_part3` whose top side was a BUFx2 and a weak delay cell (159 ps) driving the long wire to the pin.
+     - medium
+     - The delay cell came from hold repair on the global routes with both corners loaded, which padded 460 observation paths whose routed hold slack at the fast corner was then 50 ps or more. Hold is repaired only on the routed design, one corner a session.
+     - Run "Release 1.2" (the path's top side 33.8 ps, no hold buffer).
+   * - C13
+     - The partition's flow read its worst hold 4.4 ps above sign-off's, because it timed both corners in one session and chose the port budgets' register before its wires were read.
+     - medium
+     - Both levels' ECOs run one corner a session in the order of their settings, and the partition's reads its constraints again once the wires are known.
+     - Run "Release 1.2" (flow and sign-off side by side).
+   * - C14
+     - The partition's SLVT share rose from 15.9% to 19.8% in release 1.1, and its cause was not studied.
+     - low
+     - A setup repair on the global routes, set off by internal paths at +7.5 ps, resized 7,221 cells of the whole netlist. The ECO's setup session gives back SLVT cells whose paths keep 20 ps of setup slack.
+     - Run "SLVT recovery", run "Release 1.2".
+   * - C15
+     - The flat timing check lost the partition's wire behind every pin, counted the top's port budgets from a partition's register and, in shift, timed no register behind a clock gate. On release 1.1 it passed at +6.9 ps, where the joined nets read -5.2 ps of setup into `u_part3`, and +5.7 ps with the budgets counted from the top's registers too.
+     - high
+     - The flat checks stitch both levels' parasitics into one SPEF and fail on a driver with a load but without parasitics, count the budgets from the top's registers and open the gates in shift.
+     - Check "Flat timing" and its bad-input tests, run "Release 1.2".

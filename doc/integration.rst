@@ -245,7 +245,7 @@ Every budget counts from the mean clock arrival at the block's registers, not fr
      -
      - same
 
-The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin toward the top's mean register arrival less the partition's insertion delay. After detailed routing its ECO balances the four pins again, on an extraction equal to sign-off's and at the slow and the fast corner, against 239 ps and 137 ps from the pin to the partition's mean register arrival. The partition's clock pin therefore expects an arrival early by the insertion delay below. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, are given for a rising clock at input slews of 0 and 80 ps.
+The top does the same for each partition. Its clock tree takes each partition's clock pin as a sink with the insertion delay of the partition's Liberty view, and after global routing it buffers each pin toward the top's mean register arrival less the partition's insertion delay. After detailed routing its ECO balances the four pins again, on an extraction equal to sign-off's and at the slow and the fast corner. The insertion delay that it balances against is the time from the pin to the mean arrival at the partition's registers, which the partition's view stage writes next to each Liberty view (`tracker_part_slow.insertion`, `_typical.insertion`, `_fast.insertion`) for pin slews of 0 to 40 ps, and the top reads it at the slew that each pin sees. If you place the partition yourself, balance its clock pin against the same table. The view's arcs from `clk_core` to the registers, `min_clock_tree_path` and `max_clock_tree_path`, give the shortest and longest paths.
 
 Inside the partition, the registers that capture the input ports (`obs_data`, `jones_data`, the configuration and the valid handshake) are clocked about 50 ps before the partition's mean arrival at the slow corner and 19 to 26 ps before it at the fast one, and the window registers behind them 24 and 16 ps before it. The ports' minimum delays stay 0 at the mean arrival, so the hold margin on the partition's input paths comes from its own tree rather than from buffers.
 
@@ -253,27 +253,27 @@ Inside the partition, the registers that capture the input ports (`obs_data`, `j
    :header-rows: 1
 
    * - Corner
-     - Shortest path in the view (ps)
+     - Shortest path in the view, slew 0 to 319 ps (ps)
      - Longest path in the view (ps)
-     - Mean register arrival, partition alone (ps)
+     - Mean register arrival, slew 0 / 20 ps at the pin (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 181.5 to 197.0
-     - 284.6 to 300.1
-     - 265.8
-     - the partition's hand-off views and its flow's extraction
+     - 199.6 to 231.3
+     - 282.1 to 314.0
+     - 242.2 / 248.0
+     - the partition's hand-off views and insertion tables, release 1.2
    * - TT, 0.70 V, 25 C
-     - 134.2 to 145.8
-     - 206.8 to 218.3
-     - 191.6
+     - 146.3 to 167.7
+     - 203.8 to 225.1
+     - 175.8 / 180.9
      - same
    * - FF, 0.77 V, 0 C
-     - 108.0 to 116.6
-     - 164.5 to 172.9
-     - 150.8
+     - 114.9 to 128.8
+     - 161.7 to 175.6
+     - 139.4 / 143.4
      - same
 
-Flat timing of the release layouts, at SS and FF only, shows how the partitions' registers line up with the top's once the partitions are placed in it.
+Flat timing of the release layouts, at SS and FF only, shows how the partitions' registers line up with the top's once the partitions are placed in it. It reads both levels' wires of every net that crosses a partition pin, and counts the port budgets from the top's own registers, as the top's sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -284,17 +284,17 @@ Flat timing of the release layouts, at SS and FF only, shows how the partitions'
      - Top's registers, mean (ps)
      - Run
    * - SS
-     - 244.8 to 254.3
-     - 489.8 to 499.3
-     - 492.0
-     - flat timing check in the release run
+     - 236.0 to 240.0
+     - 481.7 to 486.1
+     - 481.2
+     - flat timing check of release 1.2
    * - FF
-     - 152.0 to 155.9
-     - 292.6 to 296.5
-     - 296.5
+     - 141.0 to 145.2
+     - 281.9 to 286.4
+     - 286.0
      - same
 
-Flat timing finds setup +15.9 ps (functional mode, SS) and hold +6.9 ps (shift mode, FF), and no negative slack in either mode. The partitions' registers are clocked from 2.2 ps before to 7.3 ps after the top's at SS and from 3.9 ps before to level with them at FF. The top's ECO balances the four clock pins on an extraction equal to sign-off's at both corners; its buffer steps of about 21 ps, trimmed by buffer size, leave `u_part1` and `u_part3` 6.8 and 7.3 ps late at SS.
+Flat timing finds setup +17.6 ps (functional mode, SS) and hold +5.4 ps (FF, both modes), and no negative slack in either mode. The partitions' registers are clocked from 0.5 to 4.9 ps after the top's at SS and from 4.1 ps before to 0.4 ps after them at FF. The top repairs hold to 5 ps, and to 9 ps at the partitions' pins, where hold through the partition's view stood up to 3.6 ps above flat timing at the scan inputs (release 1.1's layouts). If you time the partition by its views, keep a hold margin of at least 4 ps at its scan inputs.
 
 .. list-table:: Timing at sign-off
    :header-rows: 1

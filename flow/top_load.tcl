@@ -124,7 +124,7 @@ proc balance_partition_clocks {step} {
 }
 
 # Ask more hold slack of the checks inside the partitions' views alone, where flat timing read hold at the
-# scan inputs up to 3.1 ps worse than the view ("Top-level layout", section "Routing")
+# scan inputs up to 3.6 ps worse than the view ("Top-level layout", section "Routing")
 proc partition_hold_margin {} {
     set channel [open $::env(TOP_SDC_FUNC)]
     set found [regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_core\]} [read $channel] -> base]

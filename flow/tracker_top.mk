@@ -112,7 +112,7 @@ TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 5
 # Hold margin added at the partitions' pins alone, as clock uncertainty on their clock pins. On release 1.1's
 # layouts, hold through the partition's view stood within 0.1 ps of flat timing at the pins that the top's
-# registers drive, and up to 3.1 ps above it at the scan inputs (functional mode, fast corner).
+# registers drive, and up to 3.6 ps above it at the scan inputs (functional mode, fast corner).
 TOP_PARTITION_HOLD_MARGIN := 4
 
 # Finishing and views

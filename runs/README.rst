@@ -272,3 +272,25 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 
      - 0
      - 5,711 um2 cells, SLVT 7.9% of the cells (19.8% before)
+   * - `release_1.2.rst`
+     - b9e19ed
+     - partition
+     - make signoff from a clean clone, whole and release runs, with the ECO one corner a session and SLVT recovery
+     - +17.6 (sign-off)
+     - 0
+     - +6312 (sign-off)
+     - +13.3 (FF, sign-off)
+     - 0
+     - 0
+     - 5,745 um2 cells, 60%, drop 0.71%
+   * - `release_1.2.rst`
+     - b9e19ed
+     - top
+     - make signoff from a clean clone, whole and release runs, with the balance on the partition's own insertion
+     - +42.2 (sign-off)
+     - 0
+     - +6146 (sign-off)
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - 6,446 um2 cells, 77%, drop 0.89%

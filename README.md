@@ -1,48 +1,49 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.1. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.2. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
 
-![Top level, routed: four partitions in a column, the spine to their east](doc/images/tracker_top_routed.png)
+![Top level, routed: four partitions in a column, the spine to their east with the two history memories named](doc/images/tracker_top_routed.png)
 
 The routed partition is in `doc/images/tracker_part_routed.png`, and the drop maps of both levels at 1.25 times the peak are `doc/images/tracker_part.ir_VDD.png`, `tracker_top.ir_VDD.png` and their VSS twins.
 
 ## Targets
 
-Figures come from release 1.1: `make signoff` on a clean clone of commit b0ae32c, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.1.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
+Figures come from release 1.2: `make signoff` on a clean clone of commit b9e19ed, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.2.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +17.2 ps; top +6.1 ps; flat +15.9 ps | partition run, top run, flat timing |
-| Hold, SS and FF, func and shift | slack >= 0 | partition +9.4 ps (FF); top +14.0 ps (FF); flat +6.9 ps (FF) | partition run, top run, flat timing |
-| Shift mode setup at 10 ns | slack >= 0 | partition +6.33 ns; top +6.16 ns; flat +6.15 ns | partition run, top run, flat timing |
-| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.71% (VDD) and 0.67% (VSS); top 0.84% and 0.89% | partition run, top run |
-| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 1.94% on VDD, 1.95% on VSS | own check on both runs |
-| Power at the peak | none | partition 25.9 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 108.6 mW with its partitions | partition run, top run |
-| Idle standard-cell power | 15% of sustained | 5.6% in all (3.61 of 64.21 mW): each partition 3.5%, the top's own cells 78.8% (1.45 of 1.84 mW) | own check on the release build |
-| SLVT share of cells | 32% | partition 19.8%, top 17.3%, 19.2% in all | own check on the final netlists |
-| Partition starting utilization | 54% | 54.0% (60.2% routed) | flow, partition run |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +17.6 ps; top +42.2 ps; flat +17.6 ps | partition run, top run, flat timing |
+| Hold, SS and FF, func and shift | slack >= 0 | partition +13.3 ps (FF); top +5.4 ps (FF); flat +5.4 ps (FF) | partition run, top run, flat timing |
+| Shift mode setup at 10 ns | slack >= 0 | partition +6.31 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
+| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.71% (VDD) and 0.61% (VSS); top 0.84% and 0.89% | partition run, top run |
+| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 1.94% on VDD, 1.87% on VSS | own check on both runs |
+| Power at the peak | none | partition 25.8 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 108.2 mW with its partitions | partition run, top run |
+| Idle standard-cell power | 15% of sustained | 5.1% in all (3.26 of 63.79 mW): each partition 3.2%, the top's own cells 77.5% (1.28 of 1.65 mW) | own check on the release build |
+| SLVT share of cells | 32% | partition 8.6%, top 18.0%, 10.7% in all | own check on the final netlists |
+| Partition starting utilization | 54% | 54.0% (60.5% routed) | flow, partition run |
 | Channels between partitions | 12 um | 10.80, 9.72, 10.80 um | channel check |
 | Observation interval | 6.0 cycles | 6.000 | bench workload run |
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
-| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 204,808 placed | partition run, top run |
+| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 205,503 placed | partition run, top run |
 | Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.4% | partition run, top run |
 | Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
-| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.21 ps (`scan_out[33]`, SS) | own check on the release build |
+| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest 0.00 ps (`scan_en`, SS) and -0.06 ps (`ahb_hrdata[5]`, FF) | own check on the release build |
+| Partition views against flat timing | view at most 4 ps (hold) and 5 ps (setup) above flat at each input pin group | within 1.3 ps at every group for hold (scan inputs; 0.1 ps elsewhere) and 0.1 ps for setup | own check on the release build |
 
 The partition's seven memories draw 10.24 mW in the partition run, not the 9 mW of the specification's estimates (1 mW for each of the six register files and 3 mW for the tap memory). Sign-off adds each estimate to what the memory's view still gives once its power tables are removed. That is 128.9 uW of leakage for each memory (0.90 mW in all), and the switching power of the nets that the memory drives, which the timer books to their driver. The remaining 0.33 mW is taken to be that switching, because the top's two history memories, which the workload only writes in its window, come to their estimates and leakage within 0.001 mW (3.26 mW). These parts were worked out from the power figures of both runs and the idle check's standard-cell comparison in the release record, and from the memories' views, not read from sign-off's report of each instance.
 
 ## What is closed and what is open
 
-Closed at the partition: timing in both modes at every corner, the drop at the peak (0.71% on VDD and 0.67% on VSS, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: patience scales neither its CPU limit nor its depth, and in the release run every one of the six proofs ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
+Closed at the partition: timing in both modes at every corner, the drop at the peak (0.71% on VDD and 0.61% on VSS, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: in the whole run every one of the six proofs again ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
 
 Closed at the top: timing, clocks, the drop at the peak (0.84% on VDD and 0.89% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
 
 The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`, 19 of 19), and the top on its levels check alone (30 checks passed, record 20 of 20).
 
-Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF (worst +6.9 ps, hold in shift mode at FF), the idle power, and the top's Liberty view against flat timing. Both levels' views and every routed stage of the flow are timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`).
+Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF on both levels' parasitics stitched into one SPEF (worst +5.4 ps, hold at FF), the partition views against flat timing at every input pin group, the idle power, and the top's Liberty view against flat timing. Both levels' views and every routed stage of the flow are timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`).
 
-Weaknesses that stay listed: the partition's input ports still take 983 hold buffers, because the port skew limit bounds how early their capture registers can be clocked (section "Release 1.1"). The top's ECO repairs hold to 14 ps because the partition's Liberty view leaves the late derate off the partition's clock latency, and flat timing read one path from a top scan port into a partition's chain 8.4 ps worse than the view did; hold through the view is otherwise not compared with flat timing. The top's hold buffers rose from 439 to 718 with that margin, most of them on the top's own scan links, which would need less. The top's clock pin balance takes the partition's insertion delays (`TOP_PARTITION_INSERTION`, `TOP_PARTITION_INSERTION_FAST`) from flat timing by hand, so a new partition layout needs them measured again, and its steps of 21 ps, trimmed by buffer size, leave the partitions' registers up to 7.3 ps from the top's. The partition's tree still reaches its ungated configuration registers through a chain of single-fanout buffers, and its results move with small changes of its inputs: on an earlier candidate layout, a change of the scan inputs' minimum delay alone placed the partition anew and took its hold buffers from 1,547 to 1,955 and those of its port paths from 415 to 850. The top's own cells still idle at 78.8% of their sustained power, most of it in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
+Weaknesses that stay listed: the top's flow reads its worst setup path 7.9 ps below sign-off's, because the layout tool's delay calculation adds a delay for a gate's inputs that switch together (7.3 ps at one OA332 of that path) and sign-off's timer does not; no setting of the tool was found that leaves it out (section "Release 1.2"). The partition's input ports still take hold buffers (1,088 of its 1,876, up from 983 of 1,565 in release 1.1, since its ECO now sees the port budgets as sign-off does), because the port skew limit bounds how early their capture registers can be clocked. The partition's tree still reaches its ungated configuration registers through a chain of single-fanout buffers, and its results move with small changes of its inputs. The partition's views give each pin's wire to the top's driver as a lumped load, so at the scan inputs the top reads hold up to 1.3 ps (5.3 ps at one pin) better through the view than flat; the top asks 4 ps more hold at the partitions' pins for it. The top's own cells idle at most of their sustained power, most of it in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
 
 At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
@@ -63,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of the release 1.1 commit b0ae32c, with an empty HOME, passed in 13.5 minutes (808 s) here, beside the partition's whole sign-off run of the release build, and from one of commit cb17538 in 841 s.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of the release 1.2 commit b9e19ed, with an empty HOME, passed in 12.9 minutes (775 s) here, beside the partition's whole sign-off run of the release build.
 
 | Target | Result |
 |---|---|
@@ -74,10 +75,45 @@ It runs the reference model's tests, the partition's flow through global placeme
 | `make signoff` | Both levels from a clean checkout, the sign-off command on each, then the project's own checks |
 | `make handoff` | The hand-off package of both levels in `build/handoff/`, with GDS, views, scan chains, bumps and power |
 | `make check-own` | The project's own checks (`checks/README.rst`) |
+| `make test-own-checks` | Each own check on its bad inputs, which must fail it |
 | `make pictures` | The layout pictures in `doc/images/` |
 | `make ir-pictures` | The drop maps of both levels in `doc/images/`, after `check-ir` |
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
+
+## Release 1.2
+
+Release 1.2 is commit b9e19ed, the second revision of the layout, on the same RTL, limits, outlines and testbench. One `make signoff` ran on a clean clone of it from 01:01 to 02:54 UTC on 2026-12-23, and `signoff run --release` then judged each level on the same build in a folder of its own. `runs/release_1.2.rst` records the run, the before-and-after tables of each item and what was not run. Later commits add that record, the README's figures and the documents.
+
+What changed:
+
+- The partition's view stage writes its mean register arrival from `clk_core` for pin slews of 0 to 40 ps next to each timing view, and the top's clock pin balance reads it at each pin's slew; no partition figure is typed into the top's flow. The trim after the balance tries each balancing buffer in every size and threshold voltage.
+- Hold is repaired only on the routed design, one corner a session at both levels, as sign-off times it (`ECO_STEPS`, `TOP_ECO_STEPS`). The top repairs hold to 5 ps, with 4 ps more at the partitions' pins alone, where the partition's view reads the top's driver slower than flat timing does.
+- The partition's ECO gives back SLVT cells whose paths keep 20 ps of setup slack.
+- The flat timing, top Liberty and view timing checks read both levels' parasitics stitched into one SPEF, so the nets across a partition pin keep their wires, and count the top's port budgets from the top's own registers. A new check compares hold and setup through the partition's views with flat timing at every input pin group.
+- The routed pictures draw the memories' outlines and names above the wires.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Partition setup, SS / hold, FF | +17.2 / +9.4 ps | +17.6 / +13.3 ps |
+| Top setup, SS / hold, FF | +6.1 / +14.0 ps | +42.2 / +5.4 ps |
+| Flat timing, worst setup / hold | +15.9 / +6.9 ps (nets across the pins without their partition wire) | +17.6 / +5.4 ps (nets joined, budgets from the top's registers) |
+| Partitions' registers against the top's, flat, SS / FF | -2.2 to +7.3 / -3.9 to 0.0 ps (same reading) | +0.5 to +4.9 / -4.1 to +0.4 ps (same reading) |
+| Top hold buffers | 718 | 107 |
+| Partition hold buffers, all / on input port paths | 1,565 / 983 | 1,876 / 1,088 |
+| Partition SLVT share (cells) | 19.8% | 8.6% |
+| Flow against sign-off, partition setup / hold | 17.5 / 13.8 against 17.2 / 9.4 ps | 18.0 / 14.1 against 17.6 / 13.3 ps |
+| Flow against sign-off, top setup / hold | 6.1 / 14.0 against 6.1 / 14.0 ps | 34.3 / 5.1 against 42.2 / 5.4 ps |
+| Peak power, partition / top with partitions | 25.9 / 108.6 mW | 25.8 / 108.2 mW |
+| Partition drop at the peak, VDD / VSS | 0.71% / 0.67% | 0.71% / 0.61% |
+| Top drop at the peak, VDD / VSS | 0.84% / 0.89% | 0.84% / 0.89% |
+
+- Closed: every locked limit holds at both levels but the two open items of the earlier releases. No partition figure is typed into the top's flow; the top's balance reads the partition's insertion tables. In flat timing the partitions' registers stand within 4.9 ps of the top's at SS and 4.1 ps at FF, and the worst hold is +5.4 ps. The top has 107 hold buffers (439 in release 1.0), its setup is +42.2 ps, the partition's SLVT share is 8.6%, and peak power is below release 1.1's at both levels. The partition's flow reads setup and hold within 1 ps of sign-off, and so does the top's flow for hold. All own checks pass.
+- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tool:` row) and the top's levels check, as in releases 1.0 and 1.1. At a release both levels end FAIL on these two.
+- Targets of this release missed, with their cause in the run record: the top's flow reads its worst setup 7.9 ps below sign-off's (+34.3 against +42.2 ps), against the 1 ps asked, because the layout tool's delay calculation adds 7.3 ps at one gate of that path for inputs switching together, which sign-off's timer does not model. The top's hold slack (+5.4 ps) is below release 1.1's +14.0 ps by design: the 14 ps margin covered a view fault that the comparison at every pin group did not find, and the top now repairs to 5 ps with 4 ps more at the partitions' pins. The partition's hold buffers rose from 1,565 to 1,876, because its ECO now reads the port budgets as sign-off does and repairs them to its 14 ps margin.
+- Not signed off: no whole run says SIGNOFF PASS.
+
+To rebuild release 1.2, check out commit b9e19ed, link `build/` to a cache folder and run `make signoff` and then `make handoff`. Releases 1.1 (commit b0ae32c) and 1.0 (commit 9345872) rebuild the same way from their commits, each into a cache folder of its own.
 
 ## Release 1.1
 
