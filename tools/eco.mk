@@ -183,4 +183,7 @@ ECO1_CHECKS := CHECKS_OUT=build/checks_eco SIGNOFF_TOP=build/signoff/tracker_top
 
 .PHONY: check-own-eco
 check-own-eco: $(ECO1)/source.stamp
-	$(MAKE) check-own $(ECO1_CHECKS)
+	status=0; \
+	$(MAKE) check-own $(ECO1_CHECKS) || status=1; \
+	python3 flow/check_channels.py $(ECO1)/final.def $(TOP_PART_LEF) --master $(TOP_PARTITION) --max $(TOP_CHANNEL_MAX) || status=1; \
+	exit $$status
