@@ -9,6 +9,8 @@ include tools/checks.mk
 include flow/tracker_part.mk
 include tools/flow.mk
 include flow/tracker_top.mk
+include flow/tracker_top_eco1.mk
+include tools/eco.mk
 
 .PHONY: help
 help:
@@ -43,16 +45,20 @@ CI_OUT := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-early ci-top
-ci-signoff: macro-views
+ci-signoff: macro-views $(ECO1)/design.json
 	signoff lock
-	$(MAKE) -j 2 ci-signoff-part ci-signoff-top
+	$(MAKE) -j 3 ci-signoff-part ci-signoff-top ci-signoff-eco
 
-.PHONY: ci-signoff-part ci-signoff-top
+.PHONY: ci-signoff-part ci-signoff-top ci-signoff-eco
 ci-signoff-part:
 	signoff run -j $(CI_SIGNOFF_CORES) signoff/tracker_part.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/part
 
 ci-signoff-top:
 	signoff run -j $(CI_SIGNOFF_CORES) signoff/tracker_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/top
+
+# The rotation lock ECO: the patch applied to a copy, then its configuration's checks
+ci-signoff-eco:
+	signoff run -j $(CI_SIGNOFF_CORES) signoff/tracker_top_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/eco
 
 ci-top: part-gds synthesis-top top-detail-place top-timing top-channels test-top-channels
 
@@ -72,11 +78,12 @@ ci-simulations:
 	$(MAKE) -j 1 check-fourstate
 	bash tests/lanes/run.sh
 
-ci: model
+ci: model eco-model
 	$(MAKE) -j 3 --output-sync=target ci-flow-steps ci-signoff ci-simulations
 	@echo "ci: every step passed"
 
-# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks: the frozen
+# release 1.2 levels first, then the rotation lock ECO on the routed top and its own checks
 .PHONY: signoff
 signoff: macro-views
 	status=0; \
@@ -86,7 +93,38 @@ signoff: macro-views
 	$(MAKE) top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) eco eco-views || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) check-own-eco || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
+
+# The testbench on the patched copy, each lock case in a run of its own. Sign-off runs them in sequence, in one
+# of its twelve runs. test=overlap_capture, history capture across rounds that close one cycle apart, fails in
+# releases 1.2 and 1.3 alike and is listed in signoff/pending: make eco-bench ECO1_BENCH_RUNS=test=overlap_capture.
+ECO1_BENCH_RUNS ?= test=workload test=lock_basic test=lock_step test=lock_limits test=lock_overlap test=lock_reset_core \
+    test=lock_reset_ahb
+ECO1_BENCH = SIM_BUILD=$(ECO1)/sim SIM_INCLUDE=-I$(ECO1_SOURCE)/rtl BENCH_RUNS="$(ECO1_BENCH_RUNS)" PART_BENCH_RUNS= \
+    RTL_FILES="$(filter-out %/tracker_config.vh,$(wildcard $(ECO1_SOURCE)/rtl/*.v)) $(wildcard $(ECO1_SOURCE)/tb/macros/*.v) \
+    $(ECO1_SOURCE)/tb/cells/ICGx1_ASAP7_75t_R.v" BENCH_FILES="$(ECO1_SOURCE)/tb/tb_tracker_pkg.sv $(ECO1_SOURCE)/tb/tb_top.sv" \
+    PART_BENCH_FILES="$(ECO1_SOURCE)/tb/tb_tracker_pkg.sv $(ECO1_SOURCE)/tb/tb_part.sv"
+
+.PHONY: eco-bench
+eco-bench: $(ECO1)/source.stamp
+	$(MAKE) bench $(ECO1_BENCH)
+
+# Worst paths of the rotation loop and of the lock detector's stage at the slow corner, timed as sign-off times
+# the top, on the sign-off outputs of release 1.2's top and of the ECO level
+PATHS_RUN = PLATFORM_DIR=$(ASAP7) PATHS_MACRO_LIBS="$(PART_VIEWS)/tracker_part_slow.lib build/macros/fakeram_256x64.lib" \
+    PATHS_NETLIST=$(1)/layout/final.v PATHS_SPEF=$(1)/parasitics/SS.spef PATHS_SDC=$(2) \
+    sta -no_init -no_splash -exit checks/timing/eco_paths.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO1)/source.stamp
+	mkdir -p $(CHECKS_OUT)/eco_paths
+	$(call PATHS_RUN,$(SIGNOFF_TOP),constraints/tracker_top.func.sdc,$(CHECKS_OUT)/eco_paths/release.log)
+	$(call PATHS_RUN,build/signoff/tracker_top_eco1,$(ECO1_SOURCE)/constraints/tracker_top.func.sdc,$(CHECKS_OUT)/eco_paths/eco1.log)
+	grep -H "^PATHS" $(CHECKS_OUT)/eco_paths/release.log $(CHECKS_OUT)/eco_paths/eco1.log
 
 # Small pictures of both levels for the documents, placed and routed
 PICTURE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen
@@ -123,11 +161,13 @@ HANDOFF_COMMITTED := .lef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc 
 HANDOFF_SUPPLY_V := 0.7
 IDLE_POWER_REPORTS := $(foreach level,tracker_top u_part0 u_part1 u_part2 u_part3,$(POWER_OUT)/power.idle.$(level).log)
 
-.PHONY: handoff handoff-package handoff-views handoff-views-tracker_part handoff-views-tracker_top
+.PHONY: handoff handoff-package handoff-views handoff-views-tracker_part handoff-views-tracker_top \
+    handoff-views-tracker_top_eco1
 handoff:
 	$(MAKE) part-gds
 	$(MAKE) synthesis-top
 	$(MAKE) top top-bumps
+	$(MAKE) eco eco-views
 	$(MAKE) handoff-package
 
 # Views of one level, the text views with a header naming the target that writes them. Sign-off's rebuilt
@@ -144,6 +184,17 @@ handoff-views-tracker_top: $(addprefix build/tracker_top/views/tracker_top,$(HAN
 	python3 checks/scan_chains.py describe --netlist $(TOP)/final.v --part-netlist $(PART)/final.v --module tracker_top \
 	    --chains 40 --out $(HANDOFF)/tracker_top/tracker_top.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
 
+# The ECO'd top's views keep the design's name, in a folder of the ECO level
+handoff-views-tracker_top_eco1: $(ECO1_VIEW_FILES) $(ECO1)/final.v $(PART)/final.v flow/handoff.py checks/scan_chains.py
+	rm -rf $(HANDOFF)/tracker_top_eco1 && mkdir -p $(HANDOFF)/tracker_top_eco1
+	for view in $(HANDOFF_TEXT_VIEWS); do \
+	  python3 flow/handoff.py view $(ECO1_VIEWS)/tracker_top$$view $(HANDOFF)/tracker_top_eco1/tracker_top$$view \
+	      --written-by "$(HANDOFF_WRITER)" > /dev/null || exit 1; \
+	done
+	cp $(ECO1_VIEWS)/tracker_top$(HANDOFF_SPEF) $(HANDOFF)/tracker_top_eco1/
+	python3 checks/scan_chains.py describe --netlist $(ECO1)/final.v --part-netlist $(PART)/final.v --module tracker_top \
+	    --chains 40 --out $(HANDOFF)/tracker_top_eco1/tracker_top.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
+
 define handoff_level_views
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	for view in $(HANDOFF_TEXT_VIEWS); do \
@@ -153,16 +204,23 @@ define handoff_level_views
 	cp build/$(1)/views/$(1)$(HANDOFF_SPEF) $(HANDOFF)/$(1)/
 endef
 
-handoff-package: handoff-views-tracker_part handoff-views-tracker_top $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv \
-    $(SIGNOFF_PART)/report.json $(SIGNOFF_TOP)/report.json $(IDLE_POWER_REPORTS) flow/handoff.py
+# The package is the partition and the ECO'd top (release 1.3). The frozen top's views stay beside it, for its
+# rebuilt check, and are not part of the package.
+SIGNOFF_ECO1 := build/signoff/tracker_top_eco1
+ECO1_IDLE_POWER_REPORTS := $(subst $(CHECKS_OUT),build/checks_eco,$(IDLE_POWER_REPORTS))
+HANDOFF_PACKAGE := tracker_part tracker_top_eco1 power.csv
+
+handoff-package: handoff-views-tracker_part handoff-views-tracker_top handoff-views-tracker_top_eco1 $(PART)/final.gds \
+    $(ECO1)/final.gds $(TOP)/bumps.csv $(SIGNOFF_PART)/report.json $(SIGNOFF_ECO1)/report.json $(ECO1_IDLE_POWER_REPORTS) \
+    flow/handoff.py
 	rm -f $(HANDOFF)/power.csv $(HANDOFF)/SHA256SUMS
 	cp $(PART)/final.gds $(HANDOFF)/tracker_part/tracker_part.gds
-	cp $(TOP)/final.gds $(HANDOFF)/tracker_top/tracker_top.gds
-	cp $(TOP)/bumps.csv $(HANDOFF)/tracker_top/tracker_top.bumps.csv
-	python3 flow/handoff.py power --part-report $(SIGNOFF_PART)/report.json --top-report $(SIGNOFF_TOP)/report.json \
-	    --part-layout $(PART)/final.gds --top-layout $(TOP)/final.gds --idle $(POWER_OUT) \
+	cp $(ECO1)/final.gds $(HANDOFF)/tracker_top_eco1/tracker_top.gds
+	cp $(TOP)/bumps.csv $(HANDOFF)/tracker_top_eco1/tracker_top.bumps.csv
+	python3 flow/handoff.py power --part-report $(SIGNOFF_PART)/report.json --top-report $(SIGNOFF_ECO1)/report.json \
+	    --part-layout $(PART)/final.gds --top-layout $(ECO1)/final.gds --idle build/checks_eco/power \
 	    --supply-v $(HANDOFF_SUPPLY_V) --out $(HANDOFF)/power.csv
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find $(HANDOFF_PACKAGE) -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in $(HANDOFF)/SHA256SUMS"
 
 # Sign-off reports and the idle power check's reports, made only where they are missing
@@ -175,8 +233,15 @@ $(SIGNOFF_TOP)/report.json:
 $(IDLE_POWER_REPORTS) &:
 	$(MAKE) check-idle-power
 
+$(SIGNOFF_ECO1)/report.json:
+	$(MAKE) signoff-eco
+
+$(ECO1_IDLE_POWER_REPORTS) &:
+	$(MAKE) check-own-eco
+
 # Copy the freshly built LEF, Liberty, SDC and scan chains of both levels into views/, which sign-off compares
-handoff-views: handoff-views-tracker_part handoff-views-tracker_top
+handoff-views: handoff-views-tracker_part handoff-views-tracker_top handoff-views-tracker_top_eco1
 	for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p views/$$level && cp $(addprefix $(HANDOFF)/$$level/$${level},$(HANDOFF_COMMITTED)) views/$$level/ || exit 1; \
 	done
+	mkdir -p views/tracker_top_eco1 && cp $(addprefix $(HANDOFF)/tracker_top_eco1/tracker_top,$(HANDOFF_COMMITTED)) views/tracker_top_eco1/
