@@ -13,9 +13,9 @@ The architecture plan was reviewed against the requirements before design work. 
      - Fix
      - Covered by
    * - R1
-     - The error e = y(R^2 - |y|^2) with a subtracting updater makes a tap of 1.2 grow and one of 0.8 shrink, so every subcarrier diverges.
+     - The error `e = y(R^2 - |y|^2)` with a subtracting updater makes a tap of 1.2 grow and one of 0.8 shrink, so every subcarrier diverges.
      - high
-     - e = y(|y|^2 - R^2) and the updater subtracts (specification, "Error unit").
+     - `e = y(|y|^2 - R^2)` and the updater subtracts (specification, "Error unit").
      - Model tests r1_one_tap_converges, r1_butterfly_converges and their wrong-sign twins. Bench run test=converge.
    * - R2
      - The mean of S1 to S3 of two independent equal-power tributaries is zero for any rotation, so the averaged Stokes vector carries no rotation signal.
@@ -157,3 +157,48 @@ The architecture plan was reviewed against the requirements before design work. 
      - high
      - The flat checks stitch both levels' parasitics into one SPEF and fail on a driver with a load but without parasitics, count the budgets from the top's registers and open the gates in shift.
      - Check "Flat timing" and its bad-input tests, run "Release 1.2".
+
+Rotation lock ECO
+-----------------
+
+A reading of the design of the rotation lock ECO, release 1.3, added E1 to E5. Each was shown with a concrete failing case and is fixed in the design as the specification (sections "Top: rotation tracker" and "Top: rotation lock detector") and the interface document give it. The last column names the model tests and the testbench cases that cover each finding. Sign-off runs the lock cases in sequence, each from its own power-on, in one of its twelve runs (`+test=registers+lock_basic+lock_step+lock_limits+lock_overlap+lock_reset_core+lock_reset_ahb`), and `make eco-bench` runs each case alone. E6 was found by the testbench of the ECO and is a fault of release 1.2 that the ECO does not mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A quiet test on the shifted delta ties the lock to TRACK_STEP. With a limit of 64 on delta and R = 4, a loop at shift 10 locks below a mean of about 66,000. After the shift is raised to 14, a mean of 500,000 rounds to a delta of 31 and counts as quiet, so `locked` stays 1 through a disturbance 7.6 times the limit.
+     - high
+     - The detector judges the round's means m12 and m13, before the shift and without its rounding term, against T * 2^6.
+     - Model test e1_lock_independent_of_track_step (locked at shift 10, shift raised to 14, a mean of 500,000 against a limit of 64,000 counts a loss, and the same case judged on delta keeps the lock). Testbench case test=lock_step (shift raised while locked, then a disturbance above T * 2^6 sets `lost`).
+   * - E2
+     - With `locked` = 1, `core_rst_n` pulses. J returns to the identity and the detector clears, while the hclk side keeps its copy of the toggle, so firmware reads LOCK_STATUS = 0 with `lost` = 0, as after raising R. A real loss one clk_core cycle before the reset is dropped too.
+     - high
+     - The hclk side sets `lost` in the first hclk cycle that sees the clk_core reset if its synchronized `locked` reads 1 then, and its copy of the toggle follows the toggle while the clk_core side is not ready.
+     - Testbench case test=lock_reset_core (`core_rst_n` alone while locked, and a loss one cycle before a clk_core reset, with `lost` = 1 after each and no other loss). The model has no hclk side. Its test lock_core_reset_clears covers the clear of the clk_core side only.
+   * - E3
+     - With `locked` = 1 and a count of 15, `hresetn` pulses and the transfer after it sends track_en = 0 and R = 0. No update follows, so LOCK_STATUS reads 1 for good, and after R = 8 and CTRL = 1 the first quiet update relocks at once.
+     - medium
+     - The run count and `locked` clear in every cycle in which the shadow's R is 0, on the ungated clk_core.
+     - Model test lock_off_clears (clear in a cycle without an update, no loss, R quiet updates to relock). Testbench cases test=lock_reset_ahb (`hresetn` alone while locked, LOCK_STATUS = 0 after the transfer, relock after R quiet updates) and test=lock_basic (R written to 0, change of R).
+   * - E4
+     - After an SC_ENABLE change two tracked rounds close one cycle apart. The second copies J in its cycle 6, before the first loads J in its cycle 12, and overwrites the first update's result. This is a fault of release 1.2. A detector strobed after the loop would also judge the second round's values twice, so a loss could be missed.
+     - medium
+     - A tracked round that closes while an update is in flight, up to the cycle at whose end J is loaded, starts no update. It closes and the history takes its error powers as before. The detector's stage is strobed by the update's own stage valid, and the specification derives the spacing of losses from the spacing of updates and of shadow loads.
+     - Model tests overlap_second_round_skipped (rounds one cycle apart after an SC_ENABLE change, J equal to one update of the first, release 1.2's result different) and overlap_spacing (a second update starts 11 or more cycles after the first, none sooner). Testbench case test=lock_overlap (the same closes, J against the model). The top's rotation-loop assertion in every run.
+   * - E5
+     - With T = 0xFFFF and R = 4 the loop diverges and delta saturates in every update. +32,767 and -32,768 are within T, so the detector locks and no loss can follow.
+     - low
+     - Resolved by E1, since the compare is on the unsaturated 40-bit means. The specification gives the bound: at track_shift 8 or more a saturated delta is never quiet, at any T. A loop that diverges without saturating can still be judged quiet at a large T, so T must be set below the disturbance that it is to catch.
+     - Model tests e5_saturated_delta_never_quiet (the bound at track_shift 0 to 20 and the boundary mean 4,194,240 at shift 7) and lock_diverging_loop_at_largest_threshold (a diverging loop whose means stay below the largest limit locks). Testbench case test=lock_limits (T = 0 and T = 0xFFFF with a diverging loop).
+   * - E6
+     - After an SC_ENABLE change, with capture on, two rounds close one clk_core cycle apart. The second round restarts the error-power writes of the first, which take 16 cycles for eight entries, so the first round's entries are cut short and the history's assertion that rounds do not overlap fails. The interface document promises eight entries for each closed round. Found by the ECO's testbench. It is a fault of release 1.2, which release 1.3 keeps.
+     - low
+     - None in release 1.3, which leaves the history as it was. You can keep capture off across a change of SC_ENABLE.
+     - Testbench case test=overlap_capture, which fails in both releases (assertion at `top_history.v` line 82) and stands in the pending list. It is not among sign-off's runs.

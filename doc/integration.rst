@@ -400,6 +400,27 @@ Registers
 
 The AHB-Lite slave decodes address bits [7:2], so it occupies a 64-byte window, and you assign its base address. Only word transfers are supported, and every other size gets an ERROR response. The register map is in the interface document, section "Register map", and the outcome of conflicting transfers in section "Transfer outcomes".
 
+Release 1.3: the rotation lock ECO
+----------------------------------
+
+Release 1.3 is release 1.2's top with one functional ECO, made on its routed database: no port of either level changes, and the partition, its layout and its views stay as they are. You see these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What you see
+   * - Two registers
+     - LOCK_CTRL at 0x40 and LOCK_STATUS at 0x44 (interface document, "Register map"). Both reset to 0, which leaves the detector off. Offsets 0x48 to 0xFC still read 0 and answer OKAY.
+   * - ID
+     - The revision byte [15:8] reads 0x02, so the ID is 0x5054_0206 at `LANES` = 6 (0x5054_0106 in release 1.2).
+   * - Overlapping rounds
+     - A tracked round that closes while a Jones update is in flight starts no update (interface document, "Transfer outcomes"). Such rounds occur only after a change of SC_ENABLE. In release 1.2 both rounds started from the same J, and the later update overwrote the earlier one.
+   * - `ahb_hrdata` in the top's Liberty views
+     - The read data of the new registers joins the old read data by a gate before each output buffer of bits 0 to 19, so the clock-to-output arcs of those bits are slower. At the smallest load and slew of the tables they grow by 137 to 301 ps at SS (the slowest bit from 471 to 744 ps) and by 63 to 131 ps at FF. Bits 20 to 31 change by 1 to 2 ps, `ahb_hreadyout` by +14 ps and `ahb_hresp` by +37 ps at SS, where the ECO's repair buffered nets of the slave's state. The specification's port budget still holds (half the hclk period). The views are in `views/tracker_top_eco1` beside release 1.2's in `views/tracker_top`, from the development build of the ECO (overview "Polarization tracker", section "Release 1.3").
+   * - Layout
+     - Cells are added in the spine where the routed top had free sites. No cell of release 1.2 moves, changes its size or goes, and the outline, pins and power grid stay.
+
 Supply, bumps and power
 -----------------------
 

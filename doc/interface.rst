@@ -312,7 +312,7 @@ Top ports (`tracker_top`)
 Register map
 ------------
 
-Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response. A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing.
+Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response (0x48 to 0xFC included). A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing. Release 1.3, the ECO revision, adds LOCK_CTRL and LOCK_STATUS and sets the ID's revision byte to 0x02 (0x01 in release 1.2), so that firmware can tell the revisions apart.
 
 .. list-table::
    :header-rows: 1
@@ -390,13 +390,23 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
    * - 0x3C
      - ID
      - RO
-     - 0x5054_0100 + `LANES`
-     - Block identifier and lane count.
+     - 0x5054_0200 + `LANES`
+     - Block identifier, revision byte [15:8] (0x02) and lane count, 0x5054_0206 at `LANES` = 6.
+   * - 0x40
+     - LOCK_CTRL
+     - RW
+     - 0x0
+     - [15:0] threshold T, unsigned. An update is quiet when the magnitudes of its round's means m12 and m13 are both at most T * 2^6 (specification, "Top: rotation lock detector"). [19:16] R, the quiet updates in a row that make a lock. R = 0 turns the detector off.
+   * - 0x44
+     - LOCK_STATUS
+     - RO, bit 1 W1C
+     - 0x0
+     - [0] locked, as seen from hclk, up to three hclk cycles late. [1] lost, set when an update that is not quiet or a clk_core reset ends a lock, cleared by writing 1 to it. Other bits ignore writes.
 
 History entries
 ~~~~~~~~~~~~~~~
 
-Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
+Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. A round whose update is skipped (table "Transfer outcomes") writes its error-power entries and no trace entry. The eight error-power entries take 16 clk_core cycles. A round that closes sooner after the last one, which only a change of SC_ENABLE can cause, cuts the last round's entries short in releases 1.2 and 1.3 (design review, E6), so keep capture off across such a change. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
 
 Transfer outcomes
 -----------------
@@ -414,6 +424,14 @@ Every case below in which two requests meet on one address or resource has the o
      - The register changes at once and the shadow is loaded by the next transfer. Each partition takes the block length at each subcarrier's next block start, the radii and acquisition length at the next observation, and the steps at the next tap update.
    * - Two writes before the first transfer completes
      - The next transfer carries both. The shadow never holds a mix of old and new values of one register.
+   * - LOCK_CTRL written while a transfer is in flight
+     - As for the other configuration registers, the register changes at once and the next transfer carries the new value to the shadow. A write to LOCK_STATUS starts no transfer.
+   * - A Jones update judged while a new LOCK_CTRL value loads into the shadow
+     - The detector uses the shadow's T and R in cycle 6 of the update's loop (specification, "Top: rotation tracker", loop table), so a new value applies from the first update judged after the load. R = 0 clears the run count and `locked` in the first cycle after the load, whether an update is judged or not.
+   * - A tracked round that closes while a Jones update is in flight (from cycle 2 to cycle 11 of the loop of the round that started it)
+     - The round closes and the history takes its error powers, but it starts no update, writes no trace entry and is not judged by the lock detector. Such rounds occur only after a change of SC_ENABLE. In release 1.2 both rounds started an update from the same J and the later update overwrote the earlier one.
+   * - LOCK_STATUS written with bit 1 set in the hclk cycle in which a new loss is recorded
+     - The loss wins and `lost` stays 1.
    * - History capture and a history fetch in the same cycle of the same buffer
      - Capture writes first. Capture writes a buffer at most every other cycle, so a fetch waits one clk_core cycle at most.
    * - HIST_LO read while capture is writing the entry it selects
@@ -442,10 +460,10 @@ Resets
    * - Event
      - What is seen
    * - `core_rst_n` low, alone
-     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too.
+     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too. The lock detector's run count, `locked` and loss toggle clear. `lost` is set if LOCK_STATUS's `locked` reads 1 in the first hclk cycle that sees the reset, and keeps its value otherwise. The toggle's clear is not taken for a loss.
    * - `core_rst_n` rises
-     - The core side sets its handshake toggles equal to the hclk side's for 4 cycles before it serves any request. The hclk side waits 4 hclk cycles after it sees the release, then sends the whole configuration once, the shadow raises `cfg_loaded`, and each partition, once initialized, raises `obs_ready`. The partitions send their initial taps.
+     - The core side sets its handshake toggles equal to the hclk side's for 4 cycles before it serves any request. The hclk side waits 4 hclk cycles after it sees the release, then sends the whole configuration once, the shadow raises `cfg_loaded`, and each partition, once initialized, raises `obs_ready`. The partitions send their initial taps. The transfer brings LOCK_CTRL back to the shadow, and a lock again needs R quiet updates.
    * - `hresetn` low, alone
-     - `ahb_hreadyout` falls and no address phase is accepted. The registers take their reset values. The clk_core side ignores the request lines, keeps its shadow and keeps running.
+     - `ahb_hreadyout` falls and no address phase is accepted. The registers take their reset values, LOCK_CTRL and `lost` included. The clk_core side ignores the request lines, keeps its shadow and keeps running, and the lock detector goes on judging updates with the shadow's LOCK_CTRL. A loss in this time is not recorded.
    * - `hresetn` rises
-     - `ahb_hreadyout` stays low until the synchronizer releases (two hclk edges), so a transfer offered in the first cycle after the pin rises waits and then completes normally. The hclk side waits 4 cycles, then sends the whole configuration (reset values) once, so the registers and the shadow agree again.
+     - `ahb_hreadyout` stays low until the synchronizer releases (two hclk edges), so a transfer offered in the first cycle after the pin rises waits and then completes normally. The hclk side waits 4 cycles, then sends the whole configuration (reset values) once, so the registers and the shadow agree again. That transfer sends R = 0, which clears the run count and `locked` once the shadow has loaded it, with no loss, so LOCK_STATUS reads 0 even if no update follows.

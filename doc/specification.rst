@@ -119,7 +119,7 @@ Each partition's report is registered in an input register opposite its east edg
 Top: rotation tracker
 ---------------------
 
-The tracker holds J = [[a, -b*], [b, a*]] with a and b in Q1.14, reset to a = 1, b = 0. For each closed round with track_en set:
+The tracker holds J = [[a, -b*], [b, a*]] with a and b in Q1.14, reset to a = 1, b = 0. For each closed round with track_en set that starts an update (see the end of this section):
 
 1. `m12 = (sum12 * q(n)) >>> 16` and `m13 = (sum13 * q(n)) >>> 16`, where the sums run over the n enabled subcarriers (36 bits) and `q(n) = round(65536 / n)` (17 bits).
 2. `delta.re = sat_16(rnd_s(m12))` and `delta.im = sat_16(-rnd_s(m13))`, with s = track_shift.
@@ -166,6 +166,77 @@ The rotation loop, from a partition's Stokes output register to the new Jones ma
      - Partition's Jones input register
 
 An assertion in the top checks that no loop takes more than 14 cycles. track_en is sampled when the round closes. After a clk_core reset the output registers hold the identity and no broadcast is sent until the first update.
+
+Normally each update has finished long before the next round closes (section "Later work: a time-shared rotation tracker"). Only a change of SC_ENABLE can close rounds sooner, because the collector closes a round on its stored reports as soon as the new enables apply, and the next report can close another one cycle later. From release 1.3 on, a tracked round that closes while an update is in flight, that is in cycles 2 to 11 of the round that started it (cycle 11 being the last before J is loaded), starts no update. The collector closes it and the history takes its error powers as for any other round, but its update is skipped, it writes no trace entry and the lock detector sees nothing of it. A tracked round that closes 11 or more cycles after the round of the last update starts one, so updates start at least 11 cycles apart and each starts from the J that the previous one wrote. The skipped round's statistics were gathered mostly before the pending correction took effect, and the next round measures what is left.
+
+Release 1.2 has the fault that this rule removes. Two tracked rounds that close one cycle apart both copy J in their cycle 6, before the first update loads its J in cycle 12, so both updates start from the same J and the later one, loaded a cycle after the earlier, overwrites its result.
+
+Top: rotation lock detector
+---------------------------
+
+Release 1.3, the ECO revision of the top (ID revision byte 0x02), adds a detector that tells firmware when the rotation loop has settled and whether a settled loop has been disturbed since. The partition and the ports of both levels do not change. LOCK_CTRL sets a threshold T (16 bits, unsigned) and a run length R (4 bits), and LOCK_STATUS shows `locked` and a sticky `lost` (interface document, register map). Both reset to 0, which turns the detector off, so a design that never writes LOCK_CTRL behaves as release 1.2 apart from the overlap rule of the tracker.
+
+Every update is judged on its round's means m12 and m13, as step 1 of the tracker forms them, before the shift by track_shift and without its rounding term. The update is quiet when `|m12| <= T * 2^K` and `|m13| <= T * 2^K`, with K = 6. The means do not depend on track_shift, so the meaning of a lock stays the same when you change TRACK_STEP. A test on delta would change with it. With a limit of 64 on delta, a loop that is locked at shift 10 and then moved to shift 14 would see a mean of 500,000 as a delta of 31 and call it quiet.
+
+The detector has a run count of 4 bits that saturates at 15, `locked` and a loss toggle. They are on the ungated clk_core and reset with the clk_core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Run count
+     - `locked`
+     - Loss toggle
+   * - R = 0 in the shadow, in every cycle with or without an update
+     - 0
+     - 0
+     - kept
+   * - Quiet update
+     - count + 1, at most 15
+     - 1 when the new count is at least R, else 0
+     - kept
+   * - Update that is not quiet, `locked` at 1
+     - 0
+     - 0
+     - flips
+   * - Update that is not quiet, `locked` at 0
+     - 0
+     - 0
+     - kept
+   * - No update (also while track_en is 0)
+     - kept
+     - kept
+     - kept
+
+The count is kept across a change of T or of a non-zero R, so raising R above the count lets `locked` fall at the next quiet update without a loss. The detector keeps its own copy of the update's track_shift, taken when the tracker takes it for its partial products in cycle 4. Its register stage loads in cycle 6 from the join stage's totals of cycle 5, with the rounding term taken back out exactly: a valid bit, strobed by the update's own stage valid, and for each mean its low 23 bits and whether the bits above them extend its sign, since no limit reaches 2^22. The quiet test uses the shadow's T in cycle 6 and the count its R in cycle 6, and the count, `locked` and the toggle load in cycle 7. The detector adds no cycle to the loop. Of the loop's data registers only the two totals of cycle 5 gain a load, and the detector reads the stage valids of cycles 4 and 6.
+
+The hclk side takes `locked` through a two-flop synchronizer, so LOCK_STATUS shows it up to three hclk cycles late. The loss toggle passes a two-flop synchronizer of its own, and a copy register follows the synchronized toggle in every hclk cycle. `lost` is set when the two differ while the hclk side is ready (its settle counter after either reset is at 4), and also in the first hclk cycle that sees the clk_core reset if the synchronized `locked` reads 1 then. A clk_core reset that ends a lock is a loss to firmware, and the toggle's return to 0 in that reset is not taken for one. The reset reaches the hclk side at once, while a 0 of `locked` needs two hclk edges to pass its synchronizer, so a loss one clk_core cycle before a clk_core reset still reads `locked` = 1 in that first hclk cycle and sets `lost`.
+
+No loss is missed by the hclk side's sampling. Updates start at least 11 clk_core cycles (9.78 ns) apart, and two losses need three updates (loss, relock, loss), so two flips of the toggle are at least 22 cycles (19.6 ns) apart, almost 8 hclk periods. The hclk side needs the toggle steady for one hclk period (2.5 ns) plus its setup to sample it, and it compares it with its copy in every cycle. Such short spacings occur only after changes of SC_ENABLE. Each change needs a shadow load, and loads are at least three hclk cycles apart (request toggle, two-flop synchronizer, acknowledge).
+
+Choice of K
+~~~~~~~~~~~
+
+K follows from the means of the reference model's closed-loop rotation case: 16 subcarriers, a 10-degree rotation about S2 and one about S3, noise 0.5, radius-directed mode, track_shift 10 and 80 rounds each, as the model test lock_closed_loop_rotation prints them. The figures are the larger of `|m12|` and `|m13|` of each update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the loop
+     - Means
+   * - Settled, updates 40 to 79 of both runs
+     - 2,056 to 61,367, median 30,668
+   * - 10 degrees, first four updates of both runs
+     - 68,752 to 150,065
+   * - 10 degrees, tracking off, 30 rounds of each axis
+     - 38,223 to 144,612, median 93,642
+
+With K = 6, T * 2^K spans 0 to 4,194,240 in steps of 64. A limit between the settled and the disturbed means, such as T = 1,000 (64,000), is set to 0.1%, and the largest limit is about 45 times the disturbed median, which leaves room for higher signal levels (the means grow with the fourth power of the level). At T = 1,000 and R = 4 the two runs lock for good in blocks 25 (S2) and 29 (S3) and hold the lock to the end, each after one lock gained and lost during the pull-in. Note that one update does not separate the two states cleanly, since 7 of the 60 rounds with tracking off were at or below 64,000. A loss needs one update above the limit, while a lock needs R quiet updates in a row.
+
+Saturated delta
+~~~~~~~~~~~~~~~
+
+delta saturates only where `|m| >= (2^15 - 0.5) * 2^s`, with s = track_shift. The largest limit is (2^16 - 1) * 2^6 = (2^15 - 0.5) * 2^7 = 4,194,240, so at track_shift 8 or more an update whose delta saturates is never quiet, at any T. At track_shift 7 the mean 4,194,240 is both saturated and quiet at T = 0xFFFF. The model test e5_saturated_delta_never_quiet checks the bound for track_shift 0 to 20. The bound covers saturated deltas only. A loop that diverges without saturating can be judged quiet at a large T. With the tracker's sign reversed, the model's rotation case about S3 shows means of 79,171 to 325,619 in 30 rounds and locks at T = 0xFFFF (model test lock_diverging_loop_at_largest_threshold). You must therefore set T below the disturbance that the detector is to catch.
 
 Top: configuration and history
 ------------------------------
@@ -352,12 +423,12 @@ Each stage of the rotation tracker works in one cycle of a round. At `LANES` = 6
      - 1,125
      - 14,441
 
-An array of sixteen 19 x 9-bit products serves all four stages, since a 19-bit square splits into three such products as cycle 11 already does. Scaled from cycle 7's array by 19/16, it takes about 4,924 x 19/16 = 5,850 cells. Its operands, 16 x (19 + 9) = 448 bits from four sources, need multiplexers of about two cells a bit, about 900 cells. The stage registers and adders stay. The estimate of the recovered area is therefore 14,441 - 5,850 - 900 = about 7,700 cells, 20% of the top and 4% of the whole tracker. It was not synthesized. The shared array would have to hold off a round that closes sooner after a change of SC_ENABLE, and whether the multiplexers fit the period was not examined: the tracker holds the top's worst setup path, +44.9 ps from `a1_re` to `square_ar`, in the whole sign-off run of commit 905c732.
+An array of sixteen 19 x 9-bit products serves all four stages, since a 19-bit square splits into three such products as cycle 11 already does. Scaled from cycle 7's array by 19/16, it takes about 4,924 x 19/16 = 5,850 cells. Its operands, 16 x (19 + 9) = 448 bits from four sources, need multiplexers of about two cells a bit, about 900 cells. The stage registers and adders stay. The estimate of the recovered area is therefore 14,441 - 5,850 - 900 = about 7,700 cells, 20% of the top and 4% of the whole tracker. It was not synthesized. From release 1.3 on, a round that closes while an update is in flight starts no update, so the shared array would never serve two updates at once. Whether the multiplexers fit the period was not examined: the tracker holds the top's worst setup path, +44.9 ps from `a1_re` to `square_ar`, in the whole sign-off run of commit 905c732.
 
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit 1f913f1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. One change since touches only simulation checks: the partition's two assertions (a read against a pending write in the gradient lane, a lost close in the tap updater) arm once their unit has seen the reset, so that they stay quiet from the random and all-ones starts of the gate-level runs before the reset reaches the partition. The flag feeds only the assertions, and synthesis gives byte-identical netlists of both levels with and without it. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
+The RTL is frozen at commit 1f913f1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. The first functional ECO, release 1.3, adds the rotation lock detector and the tracker's rule for overlapping rounds to the top (sections "Top: rotation tracker" and "Top: rotation lock detector") and changes the ID's revision byte to 0x02. One change since touches only simulation checks: the partition's two assertions (a read against a pending write in the gradient lane, a lost close in the tap updater) arm once their unit has seen the reset, so that they stay quiet from the random and all-ones starts of the gate-level runs before the reset reaches the partition. The flag feeds only the assertions, and synthesis gives byte-identical netlists of both levels with and without it. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
 
 .. list-table::
    :header-rows: 1
