@@ -18,16 +18,17 @@ ECO1_SETTINGS := ECO1_AREA_PER_PERIOD TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYE
     TOP_PARTITION_CLOCK_PIN TOP_PARTITION_HOLD_MARGIN TOP_FILL_CELLS ECO1_STEPS ECO1_ROUNDS ECO1_SETUP_MARGIN ECO1_HOLD_MARGIN
 ECO1_COMMON := flow/eco_lock_load.tcl $(TOP_COMMON)
 
-.PHONY: eco-source eco-model eco-synthesis eco-changes eco-insert eco-repair eco-finish eco-gds eco
+.PHONY: eco-source eco-model eco-synthesis eco-reference eco-changes eco-insert eco-repair eco-finish eco-gds eco
 
 eco-source: $(ECO1)/source.inputs
 eco-synthesis: $(ECO1)/1_synth.v
+eco-reference: $(ECO1)/reference.v
 eco-changes: $(ECO1)/changes.tcl
 eco-insert: $(ECO1)/1_insert.odb
 eco-repair: $(ECO1)/2_repair.odb
 eco-finish: $(ECO1)/final.def
 eco-gds: $(ECO1)/final.gds
-eco: eco-gds
+eco: eco-gds $(ECO1)/reference.v
 
 # Copy the frozen sources as committed and apply the patch, which must apply exactly
 $(ECO1)/source.inputs: FORCE
@@ -57,6 +58,20 @@ $(ECO1)/1_synth.v: $(ECO1)/1_synth.inputs
 	grep -E "FLOW-040|PROOF-001" $(ECO1)/logs/1_synth.log
 	cp $(ECO1)/synth/netlist.v $@
 	python3 flow/cell_mix.py $@ | tee $(ECO1)/1_synth.cells.rpt
+
+# Reference netlist of the patched RTL for the equivalence check, from the frozen script as it is. Against the
+# derated synthesis, whose unchanged logic takes other shapes than the routed top's, sign-off's proof left 719
+# registers of the tracker's products undecided; against this one every register was proved.
+$(ECO1)/reference.inputs: $(ECO1)/source.stamp FORCE
+	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(ECO1_RTL) $(ECO1_SOURCE)/rtl/tracker_config.vh \
+	    $(ECO1_SOURCE)/$(TOP_SDC_FUNC) $(ECO1_SOURCE)/$(SDC_SHARED)
+
+$(ECO1)/reference.v: $(ECO1)/reference.inputs
+	cd $(ECO1_SOURCE) && gatesyn $(CURDIR)/tools/synth.tcl tracker_top ../reference $(TOP_SDC_FUNC) $(LANES) tracker_part \
+	    $(patsubst $(ECO1_SOURCE)/%,%,$(ECO1_RTL)) > ../logs/reference.log 2>&1 || (tail -20 ../logs/reference.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(ECO1)/logs/reference.log
+	cp $(ECO1)/reference/netlist.v $@
+	python3 flow/cell_mix.py $@ | tee $(ECO1)/reference.cells.rpt
 
 # Cells and connections that the routed top must gain
 ECO1_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
