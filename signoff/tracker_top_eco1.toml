@@ -4,7 +4,8 @@ design = "build/tracker_top_eco1/design.json"
 patience = 4
 
 [files]
-synth = "build/tracker_top_eco1/1_synth.v"
+# The patched RTL synthesized by the frozen script; the ECO's cells come from a derated synthesis of the same RTL
+synth = "build/tracker_top_eco1/reference.v"
 def = "build/tracker_top_eco1/final.def"
 gds = "build/tracker_top_eco1/final.gds"
 
