@@ -294,3 +294,26 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 0
      - 6,446 um2 cells, 77%, drop 0.89%
+   * - `eco1_development.rst`
+     - 34a0568
+     - top, ECO level
+     - rotation lock ECO runs 1 to 7 on the routed release 1.2 top, insertion and repair
+     - +10.7 (run 7, flow)
+     - 
+     - 
+     - +5.4 (FF, flow)
+     - 
+     - 0
+     - 1,300 cells added, none moved
+   * - `eco1_development.rst`
+     - 34a0568
+     - top, ECO level
+     - run 8 (setup margin 20 ps) to GDS, whole sign-off run in the development worktree
+     - +26.3 (sign-off)
+     - 0
+     - +6132 (sign-off)
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - 1,324 cells added, none moved; 48,275 placed; drop 0.89%
+

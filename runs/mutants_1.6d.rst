@@ -14,3 +14,7 @@ The same six survivors stood (1, 10, 11, 19, 20 and 22). Every one of their proo
 on the number of timeframes (8)"; with earlier versions the CPU limit had ended some of them. The row in the
 pending list says so, and the whole run of release 1.0 showed the same six endings. The project's mutant proof
 (`make check-mutant-proof`) passed 15 of 15 on the same RTL afterwards.
+
+Retried on 2026-12-23 with sign-off 1.6d, on the release 1.2 build of commit b9e19ed (`--only mutants`, a
+folder of its own, patience 4): the all-module draw again caught 24 of 30, the same six survivors stood, and
+six proof logs end with "Reached limit on the number of timeframes (8)". The row stays.

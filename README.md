@@ -1,6 +1,6 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.2. **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.2. Release 1.3, a functional ECO on release 1.2's routed top that adds a rotation lock detector, is in development: its layout and a whole sign-off run of it exist, its release run does not yet (section "Release 1.3"). **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
 
 ![Top level, routed: four partitions in a column, the spine to their east with the two history memories named](doc/images/tracker_top_routed.png)
 
@@ -72,14 +72,48 @@ It runs the reference model's tests, the partition's flow through global placeme
 | `make bench` | Every testbench run under Verilator: the 12 runs of the top testbench, which both levels share, and the 2 of the partition testbench |
 | `make part-gds` | The partition from synthesis to GDS, views and picture, in `build/tracker_part/` |
 | `make synthesis-top top` | The top from synthesis to GDS and views, in `build/tracker_top/` |
-| `make signoff` | Both levels from a clean checkout, the sign-off command on each, then the project's own checks |
-| `make handoff` | The hand-off package of both levels in `build/handoff/`, with GDS, views, scan chains, bumps and power |
+| `make signoff` | Both frozen levels from a clean checkout, the sign-off command on each and the project's own checks, then the ECO level: the ECO, its sign-off and its own checks |
+| `make handoff` | The hand-off package in `build/handoff/`: the partition and the ECO'd top, with GDS, views, scan chains, bumps and power |
 | `make check-own` | The project's own checks (`checks/README.rst`) |
 | `make test-own-checks` | Each own check on its bad inputs, which must fail it |
+| `make eco` | The rotation lock ECO: the patch applied to a copy, synthesis, the ECO stage on the routed release 1.2 top, fill and GDS, in `build/tracker_top_eco1/` |
+| `make eco-bench`, `make eco-model` | The patched testbench's lock cases, each alone, and the patched model's tests |
+| `make signoff-eco`, `make check-own-eco`, `make eco-paths` | The ECO level's sign-off, the own checks on its outputs, and the worst paths of the rotation loop and the detector against release 1.2's |
 | `make pictures` | The layout pictures in `doc/images/` |
 | `make ir-pictures` | The drop maps of both levels in `doc/images/`, after `check-ir` |
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
+
+## Release 1.3: the rotation lock ECO (in development)
+
+Release 1.3 adds a rotation lock detector, LOCK_CTRL and LOCK_STATUS, the ID revision 0x02, and the rule that a tracked round closing during an update starts none (a fault of release 1.2, design review E4), as one functional ECO on the routed release 1.2 top. The frozen RTL, testbench, model, constraints and flow scripts stay as they are, so `make` still rebuilds release 1.2's databases. The RTL, testbench, model and design description change by one patch, `eco/rotation_lock.patch`, which make applies to a copy under `build/tracker_top_eco1/source`. The ECO stage (`flow/eco_lock_*.tcl`, `make eco`) synthesizes the patched RTL, takes the new registers and the decodes that join old logic from that netlist (`flow/eco_changes.py`), adds them to the routed top without moving, resizing or removing any placed cell, hangs each new register on a leaf clock net of its clock and gate and in a scan chain of its domain, routes the changed nets, and repairs timing one corner a session. The ECO level has its own sign-off configuration, `signoff/tracker_top_eco1.toml`, with the top's locked limits and a `[frozen]` table. The partition does not change, and no port of either level changes.
+
+Release 1.3 is not built yet from a clean checkout of a release commit. The figures below come from a development build of commit 34a0568's layout files (the ECO's layout is that of the flow at that commit; its testbench then lacked the boundary case added in that commit) and one whole sign-off run of the ECO level on it, with the own checks on its outputs (`runs/eco1_development.rst`). Release 1.2's figures are its release run's.
+
+| Figure | Release 1.2, release run | Release 1.3, development run of the ECO level |
+|---|---|---|
+| Setup, SS, func | +42.2 ps | +26.3 ps (target +15), loop path `b1_re[13]` to `square_br[28]` |
+| Hold, FF, func and shift | +5.4 ps | +5.4 ps (target +5) |
+| Shift mode setup | +6.15 ns | +6.13 ns |
+| Loop from the totals to delta (SS) | +96.8 ps | +35.4 ps |
+| Worst path into the detector (SS) | | +45.3 ps, `u_lock.judge_shift[2]` to `u_lock.fits13` |
+| Cells added, removed, resized, moved | | 1,324, 0, 0, 0 (goal: at most 1,354 added, none removed or moved) |
+| Nets rerouted | | 2,249 (goal: at most 3,110) |
+| Frozen items kept | | ports, pins, pin order, outline, placement, clock tree: no change but the 126 new registers' clock pins |
+| Placed cells | 46,951 | 48,275 |
+| Power at the peak, top with partitions | 108.16 mW | 108.28 mW (+0.1%) |
+| Top drop at the peak, VDD / VSS | 0.84% / 0.89% | 0.84% / 0.89% |
+| Drop of both levels at 1.25 x the peak | 1.94% | 1.94% |
+| Clock slew, TT | 35.7 ps | 55.7 ps at `u_lock.loss_toggle` (limit 60) |
+| Coverage, lines / branches | 99.8% / 98.4% | 99.8% / 98.4% |
+| Mutants, all / control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 before the boundary case (bar 26 / 14) |
+| Top SLVT share | 18.0% | 18.6% |
+
+The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, which its reference netlist then was the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um) and the drop of both levels (1.94% at 1.25 x the peak).
+
+- Closed in development: the ECO adds 1,324 cells and moves, resizes or removes none of release 1.2's, and every kept item of the frozen table holds. `rtl` proves the ECO'd netlist against the patched RTL, and `equiv` against its reference netlist. Setup and hold meet the ECO level's targets, and the power and drop stay within 0.1% of release 1.2's.
+- Open: the release itself (`make signoff` from a clean checkout of a release commit, `signoff run --release` on the three configurations, `make handoff`, `--record`). `tracker_top_eco1:levels` follows the partition's `tool:` row. The history's capture of rounds that close one cycle apart, a fault of release 1.2 that the ECO's testbench found (design review E6), stays open and is listed in `signoff/pending`.
+- Weaknesses: the rotation loop's worst setup path lost 15.9 ps (+42.2 to +26.3 ps) with the same cells and connections, because the router moved the wires of `b1_re[13]`'s buffer chain around the added cells; the loop's path from the totals lost 61 ps to the detector's load on the totals. The clock-to-output of `ahb_hrdata[0]` to `[19]` grew by up to 301 ps at SS, within the port budget (integration notes, "Release 1.3: the rotation lock ECO"). The clock slew at the new detector registers is 55.7 ps against the 60 ps limit.
 
 ## Release 1.2
 
