@@ -133,14 +133,7 @@ $(ECO1)/final.gds.inputs: $(ECO1)/final.def FORCE
 	@$(STAMP) $@ TOP_GDS_EMPTY_CELLS='$(TOP_GDS_EMPTY_CELLS)' -- $< $(TOP_LEFS) $(TOP_GDS_INPUTS)
 
 $(ECO1)/final.gds: $(ECO1)/final.gds.inputs
-	mkdir -p $(ECO1)/objects
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --output $(ECO1)/objects/$(TOP_DESIGN).lyt --reference-dir $(ECO1) --lef-files $(TOP_LEFS)
-	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP_DESIGN) -rd in_def=$(ECO1)/final.def \
-	    -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
-	    -rd tech_file=$(ECO1)/objects/$(TOP_DESIGN).lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/logs/final.gds.log 2>&1 \
-	    || (grep -E "ERROR" $(ECO1)/logs/final.gds.log; rm -f $@; exit 1)
-	grep -E "WARNING|ERROR|All LEF cells" $(ECO1)/logs/final.gds.log || true
+	$(call top_gds_merge,$(ECO1))
 
 # Design description of the patched copy, for the ECO level's sign-off
 $(ECO1)/design.json: $(ECO1)/source.stamp flow/eco_design.py

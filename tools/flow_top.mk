@@ -197,15 +197,20 @@ TOP_GDS_INPUTS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 $(TOP)/final.gds.inputs: $(TOP)/final.def FORCE
 	@$(STAMP) $@ TOP_GDS_EMPTY_CELLS='$(TOP_GDS_EMPTY_CELLS)' -- $< $(TOP_LEFS) $(TOP_GDS_INPUTS)
 
-$(TOP)/final.gds: $(TOP)/final.gds.inputs
-	mkdir -p $(TOP)/objects
+# Merge the GDS of a top-level results folder's final.def into $@; the ECO level merges its own the same way
+define top_gds_merge
+	mkdir -p $(1)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --output $(TOP)/objects/$(TOP_DESIGN).lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
-	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP_DESIGN) -rd in_def=$(TOP)/final.def \
+	    --output $(1)/objects/$(TOP_DESIGN).lyt --reference-dir $(1) --lef-files $(TOP_LEFS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP_DESIGN) -rd in_def=$(1)/final.def \
 	    -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
-	    -rd tech_file=$(TOP)/objects/$(TOP_DESIGN).lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/final.gds.log 2>&1 \
-	    || (grep -E "ERROR" $(TOP)/logs/final.gds.log; rm -f $@; exit 1)
-	grep -E "WARNING|ERROR|All LEF cells" $(TOP)/logs/final.gds.log || true
+	    -rd tech_file=$(1)/objects/$(TOP_DESIGN).lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/final.gds.log 2>&1 \
+	    || (grep -E "ERROR" $(1)/logs/final.gds.log; rm -f $@; exit 1)
+	grep -E "WARNING|ERROR|All LEF cells" $(1)/logs/final.gds.log || true
+endef
+
+$(TOP)/final.gds: $(TOP)/final.gds.inputs
+	$(call top_gds_merge,$(TOP))
 
 # Hand-off views: the GDS and netlist, and for each corner the Liberty of the top as a block,
 # each in a session of its own; the SDC and LEF come with the slow corner
