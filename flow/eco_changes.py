@@ -172,7 +172,7 @@ def main():
             continue
         cell, _ = synth.driver[net]
         master, connections = synth.cells[cell]
-        if is_register(master) or cell in new_cells and cell in new_registers:
+        if is_register(master):
             continue
         if re.match(r"^ICG", master):
             raise SystemExit(f"cone reaches the clock gate {cell} through a data pin")
