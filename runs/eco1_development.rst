@@ -150,4 +150,6 @@ Four one-fault copies of the patched RTL were each caught: the E2 term removed (
 
 A copy of the patch with one context line changed stopped `make` at `git apply --check` (`error: rtl/top_ahb.v: patch does not apply`), so a patch that does not apply exactly fails the build.
 
-Not run: the release (`make signoff` from a clean checkout), `signoff run --release`, `make handoff`, `--record`, and the idle power check on the ECO level (running at the time of writing).
+The own checks on the ECO level's outputs passed: scan shift through 40 chains, four-state reset, SLVT 10.92% in all (18.58% at the top), flat timing worst +5.4 ps (hold at FF), the partition views against flat timing, the top's Liberty view, the channels, the drop of both levels 1.937% at 1.25 x the peak, and idle power 5.3% of the sustained.
+
+Not run: the release (`make signoff` from a clean checkout), `signoff run --release`, `make handoff` and `--record`.

@@ -109,7 +109,7 @@ Release 1.3 is not built yet from a clean checkout of a release commit. The figu
 | Mutants, all / control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 before the boundary case (bar 26 / 14) |
 | Top SLVT share | 18.0% | 18.6% |
 
-The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, which its reference netlist then was the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um) and the drop of both levels (1.94% at 1.25 x the peak).
+The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, which its reference netlist then was the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um), the drop of both levels (1.94% at 1.25 x the peak) and the idle power (5.3% of the sustained, 5.1% in release 1.2), the last two on a run of the power and drop checks with the partitions' sign-off outputs in place.
 
 - Closed in development: the ECO adds 1,324 cells and moves, resizes or removes none of release 1.2's, and every kept item of the frozen table holds. `rtl` proves the ECO'd netlist against the patched RTL, and `equiv` against its reference netlist. Setup and hold meet the ECO level's targets, and the power and drop stay within 0.1% of release 1.2's.
 - Open: the release itself (`make signoff` from a clean checkout of a release commit, `signoff run --release` on the three configurations, `make handoff`, `--record`). `tracker_top_eco1:levels` follows the partition's `tool:` row. The history's capture of rounds that close one cycle apart, a fault of release 1.2 that the ECO's testbench found (design review E6), stays open and is listed in `signoff/pending`.
