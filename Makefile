@@ -143,6 +143,16 @@ pictures:
 	$(TOP_PICTURE_ENV) PICTURE_DEF=build/tracker_top/final.def PICTURE_PNG=doc/images/tracker_top_routed.png \
 	    openroad -threads 4 -no_init -exit flow/top_picture.tcl > /dev/null
 
+# The ECO'd top, routed, and the cells that the ECO added over the spine, highlighted
+.PHONY: eco-pictures
+eco-pictures:
+	mkdir -p doc/images
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(ECO1)/final.def PICTURE_PNG=doc/images/tracker_top_eco1_routed.png \
+	    openroad -threads 4 -no_init -exit flow/top_picture.tcl > /dev/null
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(ECO1)/final.def PICTURE_PNG=doc/images/tracker_top_eco1_added.png PICTURE_RESOLUTION=0.25 \
+	    PICTURE_AREA="95 150 145 560" ECO_START_PLACES=$(ECO1)/1_insert.start.txt \
+	    openroad -threads 4 -no_init -exit flow/eco_picture.tcl > /dev/null
+
 # Drop maps of both levels at the peak workload, drawn by check-ir from the sign-off runs
 .PHONY: ir-pictures
 ir-pictures: check-ir

@@ -79,7 +79,7 @@ It runs the reference model's tests, the partition's flow through global placeme
 | `make eco` | The rotation lock ECO: the patch applied to a copy, synthesis, the ECO stage on the routed release 1.2 top, fill and GDS, in `build/tracker_top_eco1/` |
 | `make eco-bench`, `make eco-model` | The patched testbench's lock cases, each alone, and the patched model's tests |
 | `make signoff-eco`, `make check-own-eco`, `make eco-paths` | The ECO level's sign-off, the own checks on its outputs, and the worst paths of the rotation loop and the detector against release 1.2's |
-| `make pictures` | The layout pictures in `doc/images/` |
+| `make pictures`, `make eco-pictures` | The layout pictures in `doc/images/`, of the frozen levels and of the ECO'd top |
 | `make ir-pictures` | The drop maps of both levels in `doc/images/`, after `check-ir` |
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
@@ -108,6 +108,8 @@ Release 1.3 is not built yet from a clean checkout of a release commit. The figu
 | Coverage, lines / branches | 99.8% / 98.4% | 99.8% / 98.4% |
 | Mutants, all / control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 before the boundary case (bar 26 / 14) |
 | Top SLVT share | 18.0% | 18.6% |
+
+![ECO'd top, the spine from y = 150 to 560 um: the 1,324 added cells in yellow, by the AHB registers below and the tracker's totals above](doc/images/tracker_top_eco1_added.png)
 
 The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, which its reference netlist then was the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um), the drop of both levels (1.94% at 1.25 x the peak) and the idle power (5.3% of the sustained, 5.1% in release 1.2), the last two on a run of the power and drop checks with the partitions' sign-off outputs in place.
 
