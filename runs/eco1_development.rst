@@ -137,6 +137,20 @@ The mutant draw of this run left survivor 10, the carry-in of -m13's rounding te
 
 The path from `b1_re[13]` to `square_br[28]` has the same cells and connections in both releases. It lost 30.1 ps (+56.4 to +26.3 ps) in the first four cells of `b1_re[13]`'s buffer chain, whose wires the router rerouted around the added cells. The totals' path lost 61 ps to the detector's load on the totals, the one added load on loop registers, which repair buffered where a path came within its margin.
 
+A second run (`--only bench,coverage,mutants,gatesim,equiv,rebuilt,goals,frozen`, 08:04 to 08:24 UTC) on the final patch, with the boundary case and the frozen script's reference netlist, passed all of them but goals, which a partial run cannot judge (no die area figure):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  bench        16 of 16 items passed, 655 s
+   PASS  coverage     5 of 5 items passed, 656 s
+   PASS  gatesim      24 of 24 items passed, 738 s
+   PASS  mutants      2 of 2 items passed, 1192 s
+           pass all: 90 % (at least 85), 27 of 30 caught (5 others proved equivalent, 1 set aside)
+           pass control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent, 1 set aside)
+
+Survivors of the all-module draw: 14 (above), 19 (`u_reset.core_rst_q_n` never reset) and 32 (a clock gate's clock inverted in the broadcast), the last two in release 1.2's logic.
+
 Testbench
 ---------
 

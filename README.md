@@ -106,16 +106,16 @@ Release 1.3 is not built yet from a clean checkout of a release commit. The figu
 | Drop of both levels at 1.25 x the peak | 1.94% | 1.94% |
 | Clock slew, TT | 35.7 ps | 55.7 ps at `u_lock.loss_toggle` (limit 60) |
 | Coverage, lines / branches | 99.8% / 98.4% | 99.8% / 98.4% |
-| Mutants, all / control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 before the boundary case (bar 26 / 14) |
+| Mutants, all / control | 28 of 30 / 17 of 20 | 27 of 30 / 17 of 20 (bar 26 / 14), with the boundary case |
 | Top SLVT share | 18.0% | 18.6% |
 
 ![ECO'd top, the spine from y = 150 to 560 um: the 1,324 added cells in yellow, by the AHB registers below and the tracker's totals above](doc/images/tracker_top_eco1_added.png)
 
-The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, which its reference netlist then was the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um), the drop of both levels (1.94% at 1.25 x the peak) and the idle power (5.3% of the sustained, 5.1% in release 1.2), the last two on a run of the power and drop checks with the partitions' sign-off outputs in place.
+The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. A second run of its function, equivalence, frozen and rebuilt checks on the final patch passed each of them (bench, coverage, gate-level runs, mutants, equiv against the reference netlist). It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, whose reference netlist was then the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um), the drop of both levels (1.94% at 1.25 x the peak) and the idle power (5.3% of the sustained, 5.1% in release 1.2), the last two on a run of the power and drop checks with the partitions' sign-off outputs in place.
 
 - Closed in development: the ECO adds 1,324 cells and moves, resizes or removes none of release 1.2's, and every kept item of the frozen table holds. `rtl` proves the ECO'd netlist against the patched RTL, and `equiv` against its reference netlist. Setup and hold meet the ECO level's targets, and the power and drop stay within 0.1% of release 1.2's.
 - Open: the release itself (`make signoff` from a clean checkout of a release commit, `signoff run --release` on the three configurations, `make handoff`, `--record`). `tracker_top_eco1:levels` follows the partition's `tool:` row. The history's capture of rounds that close one cycle apart, a fault of release 1.2 that the ECO's testbench found (design review E6), stays open and is listed in `signoff/pending`.
-- Weaknesses: the rotation loop's worst setup path lost 15.9 ps (+42.2 to +26.3 ps) with the same cells and connections, because the router moved the wires of `b1_re[13]`'s buffer chain around the added cells; the loop's path from the totals lost 61 ps to the detector's load on the totals. The clock-to-output of `ahb_hrdata[0]` to `[19]` grew by up to 301 ps at SS, within the port budget (integration notes, "Release 1.3: the rotation lock ECO"). The clock slew at the new detector registers is 55.7 ps against the 60 ps limit.
+- Weaknesses: the rotation loop's worst setup slack fell by 15.9 ps (+42.2 to +26.3 ps), on a path whose cells and connections did not change, because the router moved the wires of `b1_re[13]`'s buffer chain around the added cells; the loop's path from the totals lost 61 ps to the detector's load on the totals. The clock-to-output of `ahb_hrdata[0]` to `[19]` grew by up to 301 ps at SS, within the port budget (integration notes, "Release 1.3: the rotation lock ECO"). The clock slew at the new detector registers is 55.7 ps against the 60 ps limit.
 
 ## Release 1.2
 
