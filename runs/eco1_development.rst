@@ -137,7 +137,7 @@ The mutant draw of this run left survivor 10, the carry-in of -m13's rounding te
 
 The path from `b1_re[13]` to `square_br[28]` has the same cells and connections in both releases. It lost 30.1 ps (+56.4 to +26.3 ps) in the first four cells of `b1_re[13]`'s buffer chain, whose wires the router rerouted around the added cells. The totals' path lost 61 ps to the detector's load on the totals, the one added load on loop registers, which repair buffered where a path came within its margin.
 
-A second run (`--only bench,coverage,mutants,gatesim,equiv,rebuilt,goals,frozen`, 08:04 to 08:24 UTC) on the final patch, with the boundary case and the frozen script's reference netlist, passed all of them but goals, which a partial run cannot judge (no die area figure):
+A second run (`--only bench,coverage,mutants,gatesim,equiv,rebuilt,goals,frozen`, from about 07:59 to 08:20 UTC) on the final patch, with the boundary case and the frozen script's reference netlist, passed all of them but goals, which a partial run cannot judge (no die area figure):
 
 .. code-block:: text
 
