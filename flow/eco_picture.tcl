@@ -1,13 +1,7 @@
 # Picture of the cells that the ECO added to the routed top
 
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/$::env(TOP_MEMORY).lef
-read_lef $::env(TOP_PART_LEF)
-read_def $::env(PICTURE_DEF)
+source flow/picture_blocks.tcl
+read_top_layout
 
 # Find the added cells: every cell that the start list does not name, fill aside
 set start [dict create]

@@ -1,5 +1,17 @@
 # Macro outlines and names over the routing
 
+# Read a top layout's DEF with the cells', the memory's and the partition's LEF
+proc read_top_layout {} {
+    set platform $::env(PLATFORM_DIR)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/$::env(TOP_MEMORY).lef
+    read_lef $::env(TOP_PART_LEF)
+    read_def $::env(PICTURE_DEF)
+}
+
 # Highlights and labels exist only while the GUI runs, so the picture is saved from a GUI session of its own
 proc save_picture {path resolution memories} {
     gui::show [list draw_picture $path $resolution $memories] false
