@@ -123,7 +123,7 @@ PATHS_RUN = PLATFORM_DIR=$(ASAP7) PATHS_MACRO_LIBS="$(PART_VIEWS)/tracker_part_s
 eco-paths: $(ECO1)/source.stamp
 	mkdir -p $(CHECKS_OUT)/eco_paths
 	$(call PATHS_RUN,$(SIGNOFF_TOP),constraints/tracker_top.func.sdc,$(CHECKS_OUT)/eco_paths/release.log)
-	$(call PATHS_RUN,build/signoff/tracker_top_eco1,$(ECO1_SOURCE)/constraints/tracker_top.func.sdc,$(CHECKS_OUT)/eco_paths/eco1.log)
+	$(call PATHS_RUN,$(SIGNOFF_ECO1),$(ECO1_SOURCE)/constraints/tracker_top.func.sdc,$(CHECKS_OUT)/eco_paths/eco1.log)
 	grep -H "^PATHS" $(CHECKS_OUT)/eco_paths/release.log $(CHECKS_OUT)/eco_paths/eco1.log
 
 # Small pictures of both levels for the documents, placed and routed
@@ -184,40 +184,35 @@ handoff:
 # check compares them with views/, so each level's views are written before its sign-off run.
 handoff-views-tracker_part: $(addprefix build/tracker_part/views/tracker_part,$(HANDOFF_TEXT_VIEWS) $(HANDOFF_SPEF)) \
     $(PART)/final.v flow/handoff.py checks/scan_chains.py
-	$(call handoff_level_views,tracker_part)
+	$(call handoff_level_views,tracker_part,build/tracker_part/views,tracker_part)
 	python3 checks/scan_chains.py describe --netlist $(PART)/final.v --module tracker_part --chains 8 \
 	    --out $(HANDOFF)/tracker_part/tracker_part.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
 
 handoff-views-tracker_top: $(addprefix build/tracker_top/views/tracker_top,$(HANDOFF_TEXT_VIEWS) $(HANDOFF_SPEF)) \
     $(TOP)/final.v $(PART)/final.v flow/handoff.py checks/scan_chains.py
-	$(call handoff_level_views,tracker_top)
+	$(call handoff_level_views,tracker_top,build/tracker_top/views,tracker_top)
 	python3 checks/scan_chains.py describe --netlist $(TOP)/final.v --part-netlist $(PART)/final.v --module tracker_top \
 	    --chains 40 --out $(HANDOFF)/tracker_top/tracker_top.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
 
 # The ECO'd top's views keep the design's name, in a folder of the ECO level
 handoff-views-tracker_top_eco1: $(ECO1_VIEW_FILES) $(ECO1)/final.v $(PART)/final.v flow/handoff.py checks/scan_chains.py
-	rm -rf $(HANDOFF)/tracker_top_eco1 && mkdir -p $(HANDOFF)/tracker_top_eco1
-	for view in $(HANDOFF_TEXT_VIEWS); do \
-	  python3 flow/handoff.py view $(ECO1_VIEWS)/tracker_top$$view $(HANDOFF)/tracker_top_eco1/tracker_top$$view \
-	      --written-by "$(HANDOFF_WRITER)" > /dev/null || exit 1; \
-	done
-	cp $(ECO1_VIEWS)/tracker_top$(HANDOFF_SPEF) $(HANDOFF)/tracker_top_eco1/
+	$(call handoff_level_views,tracker_top_eco1,$(ECO1_VIEWS),tracker_top)
 	python3 checks/scan_chains.py describe --netlist $(ECO1)/final.v --part-netlist $(PART)/final.v --module tracker_top \
 	    --chains 40 --out $(HANDOFF)/tracker_top_eco1/tracker_top.scan.toml --written-by "$(HANDOFF_WRITER)" | tail -1
 
+# Text views and SPEF of one level: package folder, views folder, design name
 define handoff_level_views
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	for view in $(HANDOFF_TEXT_VIEWS); do \
-	  python3 flow/handoff.py view build/$(1)/views/$(1)$$view $(HANDOFF)/$(1)/$(1)$$view \
+	  python3 flow/handoff.py view $(2)/$(3)$$view $(HANDOFF)/$(1)/$(3)$$view \
 	      --written-by "$(HANDOFF_WRITER)" > /dev/null || exit 1; \
 	done
-	cp build/$(1)/views/$(1)$(HANDOFF_SPEF) $(HANDOFF)/$(1)/
+	cp $(2)/$(3)$(HANDOFF_SPEF) $(HANDOFF)/$(1)/
 endef
 
 # The package is the partition and the ECO'd top (release 1.3). The frozen top's views stay beside it, for its
 # rebuilt check, and are not part of the package.
-SIGNOFF_ECO1 := build/signoff/tracker_top_eco1
-ECO1_IDLE_POWER_REPORTS := $(subst $(CHECKS_OUT),build/checks_eco,$(IDLE_POWER_REPORTS))
+ECO1_IDLE_POWER_REPORTS := $(subst $(CHECKS_OUT),$(ECO1_CHECKS_OUT),$(IDLE_POWER_REPORTS))
 HANDOFF_PACKAGE := tracker_part tracker_top_eco1 power.csv
 
 handoff-package: handoff-views-tracker_part handoff-views-tracker_top handoff-views-tracker_top_eco1 $(PART)/final.gds \
@@ -228,7 +223,7 @@ handoff-package: handoff-views-tracker_part handoff-views-tracker_top handoff-vi
 	cp $(ECO1)/final.gds $(HANDOFF)/tracker_top_eco1/tracker_top.gds
 	cp $(TOP)/bumps.csv $(HANDOFF)/tracker_top_eco1/tracker_top.bumps.csv
 	python3 flow/handoff.py power --part-report $(SIGNOFF_PART)/report.json --top-report $(SIGNOFF_ECO1)/report.json \
-	    --part-layout $(PART)/final.gds --top-layout $(ECO1)/final.gds --idle build/checks_eco/power \
+	    --part-layout $(PART)/final.gds --top-layout $(ECO1)/final.gds --idle $(ECO1_CHECKS_OUT)/power \
 	    --supply-v $(HANDOFF_SUPPLY_V) --out $(HANDOFF)/power.csv
 	cd $(HANDOFF) && find $(HANDOFF_PACKAGE) -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in $(HANDOFF)/SHA256SUMS"

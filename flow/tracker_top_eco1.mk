@@ -3,6 +3,9 @@
 ECO1 := build/tracker_top_eco1
 ECO1_PATCH := eco/rotation_lock.patch
 ECO1_SOURCE := $(ECO1)/source
+# The ECO level's sign-off outputs and own checks
+SIGNOFF_ECO1 := build/signoff/tracker_top_eco1
+ECO1_CHECKS_OUT := build/checks_eco
 # What the patch may change, copied from the frozen release
 ECO1_COPIED := rtl tb model constraints design.json
 
