@@ -184,7 +184,7 @@ signoff-eco: eco eco-views $(ECO1)/design.json macro-views handoff-views-tracker
 
 # The project's own checks on the ECO'd top: the patched RTL and testbench, the ECO level's sign-off outputs and
 # views, with the partition's as before
-ECO1_CHECKS := CHECKS_OUT=build/checks_eco SIGNOFF_TOP=build/signoff/tracker_top_eco1 \
+ECO1_CHECKS := CHECKS_OUT=$(ECO1_CHECKS_OUT) SIGNOFF_TOP=$(SIGNOFF_ECO1) \
     TOP_LIBERTY=$(ECO1_VIEWS)/tracker_top_CORNER.lib TOP_LIBERTY_SDC=$(ECO1_SOURCE)/constraints/tracker_top.func.sdc \
     FLAT_MODES="func=$(ECO1_SOURCE)/constraints/tracker_top.func.sdc shift=$(ECO1_SOURCE)/constraints/tracker_top.shift.sdc" \
     FOURSTATE_RTL=$(ECO1_SOURCE)/rtl POWER_BENCH="$(ECO1_SOURCE)/tb/tb_tracker_pkg.sv $(ECO1_SOURCE)/tb/tb_top.sv checks/power/power_window.sv"
