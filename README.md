@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels and at the ECO level (with the model's tests and the patch applied to a copy first), the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit 72859f5, with an empty HOME, passed in 13.1 minutes (783 s) here, and in 13.9 minutes (836 s) on commit 9f49fb0 beside a sign-off run of the ECO level's function checks, where the ECO level's mutant check took 800 s and passed with survivors 14, 19 and 32 alone. Later commits change documents only.
+It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels and at the ECO level (with the model's tests and the patch applied to a copy first), the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit df647d6, with an empty HOME, passed in 13.0 minutes (782 s) here (783 s on 72859f5), and in 13.9 minutes (836 s) on commit 9f49fb0 beside a sign-off run of the ECO level's function checks, where the ECO level's mutant check took 800 s and passed with survivors 14, 19 and 32 alone. 
 
 | Target | Result |
 |---|---|
