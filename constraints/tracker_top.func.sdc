@@ -54,9 +54,9 @@ set_output_delay {*}$bus -max [expr {0.30 * $bus_period}] $bus_scan_out
 set_output_delay {*}$bus -min 0 $bus_scan_out
 
 # Hold scan_en low, since the design has no at-speed capture mode
-# scan_en only changes with the clocks stopped between shift and functional operation, so its paths are
-# timed in shift mode. Across the partition boundary it cannot meet a share of the 888.9 ps period, and
-# timed on hclk it would meet the crossing bound at every partition pin.
+# scan_en only changes with the clocks stopped between shift and functional operation, and shift mode holds
+# it at 1, so neither mode times it as data. Across the partition boundary it cannot meet a share of the
+# 888.9 ps period, and timed on hclk it would meet the crossing bound at every partition pin.
 set_case_analysis 0 [get_ports scan_en]
 
 # Asynchronous resets
