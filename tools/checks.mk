@@ -2,6 +2,7 @@
 
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CHECKS_OUT ?= build/checks
+SOURCE ?= build/source
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
 ASAP7 ?= $(FLOW_HOME)/platforms/asap7
@@ -31,14 +32,14 @@ check-own:
 
 # Four-state reset, in the team simulator
 FOURSTATE_OUT = $(CHECKS_OUT)/fourstate
-FOURSTATE_RTL ?= rtl
+FOURSTATE_RTL ?= $(SOURCE)/rtl
 FOURSTATE_CASES ?= part.plain part.gates_off top.plain top.gates_off
 FOURSTATE_MODELS := checks/fourstate/fourstate_pkg.sv checks/fourstate/ICGx1_ASAP7_75t_R.v
 FOURSTATE_PART_FILES = $(addprefix $(FOURSTATE_RTL)/,clock_gate.v accumulator_regfile.v tap_memory.v error_unit.v \
     gradient_lane.v tap_updater.v stokes_accumulator.v tracker_part.v) tb/macros/fakeregfile_64x64.v tb/macros/fakeram7_64x256.v
 FOURSTATE_TOP_FILES = $(filter-out %/tracker_config.vh,$(wildcard $(FOURSTATE_RTL)/*.v)) $(wildcard tb/macros/*.v)
 
-check-fourstate:
+check-fourstate: $(SOURCE).stamp
 	@mkdir -p $(FOURSTATE_OUT)
 	@printf '%s\n' -I$(FOURSTATE_RTL) --timescale 1ns/1ps $(FOURSTATE_PART_FILES) $(FOURSTATE_MODELS) \
 	    checks/fourstate/tb_fourstate_part.sv > $(FOURSTATE_OUT)/part.files.f
@@ -157,7 +158,7 @@ POWER_PART_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib $(ASAP7)/lib/NLDM/fake
 POWER_TOP_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/tracker_part_typical.lib
 POWER_PART_LEFS = $(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeram7_64x256.lef
 POWER_TOP_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(PART_VIEWS)/tracker_part.lef
-POWER_BENCH = tb/tb_tracker_pkg.sv tb/tb_top.sv checks/power/power_window.sv
+POWER_BENCH = $(SOURCE)/tb/tb_tracker_pkg.sv $(SOURCE)/tb/tb_top.sv checks/power/power_window.sv
 # The bench's test sequence is one large coroutine, which builds in minutes only without optimization
 # Every net of the netlists is traced, those that synthesis named with a leading underscore included
 # Poppy builds the workload on the netlists: Verilator 5.046 stops with an internal fault (V3Localize) on
@@ -168,17 +169,17 @@ POWER_VERILATOR = $(POWER_SIM) --binary --timing --trace-saif --trace-underscore
 
 # The top as its final netlist, or as RTL around the partition's netlist (POWER_TOP=rtl)
 POWER_TOP ?= netlist
-POWER_TOP_RTL = $(addprefix rtl/,clock_gate.v sync_2ff.v reset_sync.v sram_hist.v top_reset.v top_ahb.v top_shadow.v \
-    top_collector.v top_rotation.v top_broadcast.v top_history.v tracker_top.v)
-POWER_TOP_SOURCES = $(if $(filter rtl,$(POWER_TOP)),-Irtl $(POWER_TOP_RTL),$(TOP_FINAL))
+POWER_TOP_RTL = $(addprefix $(SOURCE)/rtl/,clock_gate.v sync_2ff.v reset_sync.v sram_hist.v top_reset.v top_ahb.v \
+    top_shadow.v top_collector.v top_rotation.v top_lock.v top_broadcast.v top_history.v tracker_top.v)
+POWER_TOP_SOURCES = $(if $(filter rtl,$(POWER_TOP)),-I$(SOURCE)/rtl $(POWER_TOP_RTL),$(TOP_FINAL))
 
 # The partition as its final netlist, or as RTL inside the top's netlist (POWER_PART=rtl)
 POWER_PART ?= netlist
-POWER_PART_RTL = $(addprefix rtl/,clock_gate.v accumulator_regfile.v tap_memory.v error_unit.v gradient_lane.v \
+POWER_PART_RTL = $(addprefix $(SOURCE)/rtl/,clock_gate.v accumulator_regfile.v tap_memory.v error_unit.v gradient_lane.v \
     tap_updater.v stokes_accumulator.v tracker_part.v)
-POWER_PART_SOURCES = $(if $(filter rtl,$(POWER_PART)),-Irtl $(POWER_PART_RTL),$(PART_FINAL))
+POWER_PART_SOURCES = $(if $(filter rtl,$(POWER_PART)),-I$(SOURCE)/rtl $(POWER_PART_RTL),$(PART_FINAL))
 
-$(POWER_OUT)/obj/workload: $(CHECKS_OUT)/cells/cells.v $(filter-out -Irtl,$(POWER_PART_SOURCES) $(POWER_TOP_SOURCES)) \
+$(POWER_OUT)/obj/workload: $(CHECKS_OUT)/cells/cells.v $(filter-out -I%,$(POWER_PART_SOURCES) $(POWER_TOP_SOURCES)) \
     $(POWER_BENCH) checks/power/trace.vlt
 	@mkdir -p $(POWER_OUT)
 	# Stub the physical-only cells, where the netlists still hold any (grep ends 1 on none, 2 on an error)

@@ -53,13 +53,15 @@ finish: $(PART)/12_final.odb
 part-gds: gds views picture
 
 # Synthesis
-$(PART)/1_synth.inputs: FORCE
+$(PART)/1_synth.inputs: $(SOURCE).stamp FORCE
 	@mkdir -p $(PART)/logs $(PART)/reports
-	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) rtl/tracker_config.vh $(SDC_FILE) $(SDC_SHARED)
+	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) $(SOURCE)/rtl/tracker_config.vh $(SDC_FILE) $(SDC_SHARED)
 
+# gatesyn runs in the patched copy, which holds rtl/ and constraints/ as the repository does
 $(PART)/1_synth.v: $(PART)/1_synth.inputs
-	gatesyn tools/synth.tcl $(DESIGN) $(PART)/synth $(SDC_FILE) $(LANES) "" $(PART_SOURCES) \
-	    > $(PART)/logs/1_synth.log 2>&1 || (tail -20 $(PART)/logs/1_synth.log; exit 1)
+	cd $(SOURCE) && gatesyn $(CURDIR)/tools/synth.tcl $(DESIGN) $(CURDIR)/$(PART)/synth $(SDC_FILE) $(LANES) "" \
+	    $(patsubst $(SOURCE)/%,%,$(PART_SOURCES)) > $(CURDIR)/$(PART)/logs/1_synth.log 2>&1 \
+	    || (tail -20 $(PART)/logs/1_synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(PART)/logs/1_synth.log
 	cp $(PART)/synth/netlist.v $@
 	python3 flow/cell_mix.py $@ | tee $(PART)/reports/1_synth.cells.rpt
@@ -256,9 +258,9 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(v
 
 equivalence-part: $(PART)/7_detail_place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
-	gatesyn ref --top $(DESIGN) $(foreach lib,$(filter %.lib,$(EQ_LIBS)),--lib $(lib)) -I rtl -D TRACKER_LANES=$(LANES) \
-	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(PART_SOURCES) \
-	    > $(PART)/logs/eqcheck_ref.log 2>&1
+	cd $(SOURCE) && gatesyn ref --top $(DESIGN) $(foreach lib,$(filter %.lib,$(EQ_LIBS)),--lib $(lib)) -I rtl \
+	    -D TRACKER_LANES=$(LANES) --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt \
+	    $(patsubst $(SOURCE)/%,%,$(PART_SOURCES)) > $(CURDIR)/$(PART)/logs/eqcheck_ref.log 2>&1
 	for lib in $(EQ_LIBS); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac \
 	    > $(EQ_DIR)/in/lib/$$(basename $$lib .gz); done
 	python3 tools/eqcheck/drop_port.py $(PART)/7_detail_place.v $(EQ_DIR)/in/netlist.v $(DESIGN) scan_out
@@ -273,9 +275,10 @@ EQ_TOP_LIBS = $(filter-out %/fakeregfile_64x64.lib %/fakeram7_64x256.lib,$(EQ_LI
 .PHONY: equivalence-top
 equivalence-top: $(TOP)/6_detail_place.odb
 	rm -rf $(EQ_TOP_DIR) && mkdir -p $(EQ_TOP_DIR)/in/lib
-	gatesyn ref --top tracker_top $(foreach lib,$(filter %.lib,$(EQ_TOP_LIBS)),--lib $(lib)) --blackbox tracker_part \
-	    -I rtl -D TRACKER_LANES=$(LANES) --remove-port scan_out -o $(EQ_TOP_DIR)/in/ref.v \
-	    --findings $(EQ_TOP_DIR)/findings.txt $(PART_SOURCES) > $(TOP)/logs/eqcheck_ref.log 2>&1
+	cd $(SOURCE) && gatesyn ref --top tracker_top $(foreach lib,$(filter %.lib,$(EQ_TOP_LIBS)),--lib $(lib)) \
+	    --blackbox tracker_part -I rtl -D TRACKER_LANES=$(LANES) --remove-port scan_out -o $(EQ_TOP_DIR)/in/ref.v \
+	    --findings $(EQ_TOP_DIR)/findings.txt $(patsubst $(SOURCE)/%,%,$(PART_SOURCES)) \
+	    > $(CURDIR)/$(TOP)/logs/eqcheck_ref.log 2>&1
 	for lib in $(EQ_TOP_LIBS); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac \
 	    > $(EQ_TOP_DIR)/in/lib/$$(basename $$lib .gz); done
 	python3 tools/eqcheck/drop_port.py $(TOP)/6_detail_place.v $(EQ_TOP_DIR)/in/netlist.v tracker_top scan_out
@@ -286,13 +289,15 @@ equivalence-top: $(TOP)/6_detail_place.odb
 # The top level, with the partition as a black box
 synthesis-top: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.inputs: FORCE
+$(TOP)/1_synth.inputs: $(SOURCE).stamp FORCE
 	@mkdir -p $(TOP)/logs
-	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) rtl/tracker_config.vh constraints/tracker_top.func.sdc $(SDC_SHARED)
+	@$(STAMP) $@ LANES=$(LANES) -- tools/synth.tcl $(PART_SOURCES) $(SOURCE)/rtl/tracker_config.vh \
+	    constraints/tracker_top.func.sdc $(SDC_SHARED)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
-	gatesyn tools/synth.tcl tracker_top $(TOP)/synth constraints/tracker_top.func.sdc $(LANES) tracker_part $(PART_SOURCES) \
-	    > $(TOP)/logs/1_synth.log 2>&1 || (tail -20 $(TOP)/logs/1_synth.log; exit 1)
+	cd $(SOURCE) && gatesyn $(CURDIR)/tools/synth.tcl tracker_top $(CURDIR)/$(TOP)/synth constraints/tracker_top.func.sdc \
+	    $(LANES) tracker_part $(patsubst $(SOURCE)/%,%,$(PART_SOURCES)) > $(CURDIR)/$(TOP)/logs/1_synth.log 2>&1 \
+	    || (tail -20 $(TOP)/logs/1_synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(TOP)/logs/1_synth.log
 	cp $(TOP)/synth/netlist.v $@
 	python3 flow/cell_mix.py $@ | tee $(TOP)/1_synth.cells.rpt

@@ -236,5 +236,5 @@ $(TOP)/views/$(TOP_DESIGN).%.sdc: $(TOP)/11_final.odb flow/mode_sdc.tcl $(TOP_CO
 	    $(TOP_LAYPNR) -log $(TOP)/logs/12_sdc.$*.log flow/mode_sdc.tcl > /dev/null
 
 # Whole sign-off of the top, into build/signoff/tracker_top
-signoff-top: top macro-views handoff-views-tracker_top
+signoff-top: top macro-views designs handoff-views-tracker_top
 	signoff run -j 5 --record signoff/tracker_top.toml

@@ -5,10 +5,11 @@ POPPY ?= poppy
 SIM_BUILD ?= build/sim
 SIM_JOBS ?= 3
 SIM_PERIOD_NS ?= 0.8889
-RTL_FILES ?= $(filter-out rtl/tracker_config.vh,$(wildcard rtl/*.v)) $(wildcard tb/macros/*.v) tb/cells/ICGx1_ASAP7_75t_R.v
-BENCH_FILES ?= tb/tb_tracker_pkg.sv tb/tb_top.sv
-PART_BENCH_FILES ?= tb/tb_tracker_pkg.sv tb/tb_part.sv
-SIM_INCLUDE ?= -Irtl
+# The revision's patched copy (SOURCE in the Makefile)
+RTL_FILES ?= $(SOURCE_RTL) $(filter $(SOURCE)/tb/macros/%.v,$(SOURCE_FILES)) $(SOURCE)/tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_FILES ?= $(SOURCE)/tb/tb_tracker_pkg.sv $(SOURCE)/tb/tb_top.sv
+PART_BENCH_FILES ?= $(SOURCE)/tb/tb_tracker_pkg.sv $(SOURCE)/tb/tb_part.sv
+SIM_INCLUDE ?= -I$(SOURCE)/rtl
 LANES_VALUES ?= 4 9
 LANES_RUN ?= test=min_block
 
