@@ -13,13 +13,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="folder of the patched copy, relative to the project root")
     parser.add_argument("out")
+    parser.add_argument("--design", default="design.json", help="description in the copy, relative to the copy")
     args = parser.parse_args()
 
     def place(path):
         copied = os.path.join(args.source, path)
         return copied if os.path.exists(copied) else path
 
-    with open(os.path.join(args.source, "design.json")) as handle:
+    with open(os.path.join(args.source, args.design)) as handle:
         design = json.load(handle)
     design["files"] = [place(path) for path in design["files"]]
     design["inc"] = [place(path) for path in design["inc"]]

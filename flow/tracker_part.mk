@@ -8,7 +8,7 @@ export PLACE_SITE := asap7sc7p5t
 
 # Synthesis
 LANES ?= $(shell sed -n 's/^`define TRACKER_LANES *//p' rtl/tracker_config.vh)
-PART_SOURCES ?= $(sort $(wildcard rtl/*.v))
+PART_SOURCES ?= $(SOURCE_RTL)
 
 # Floorplan
 export CORE_UTILIZATION := 54
@@ -133,5 +133,5 @@ $(PART_DIR)/views/$(DESIGN).spef: $(PART_DIR)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-signoff-part: macro-views handoff-views-tracker_part
+signoff-part: macro-views designs handoff-views-tracker_part
 	signoff run -j 4 --record signoff/tracker_part.toml

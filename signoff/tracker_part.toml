@@ -1,6 +1,6 @@
 # Polarization tracker partition
 include = ["signoff/tracker_part.limits.toml", "signoff/coverage.toml"]
-design = "designs/tracker_part.json"
+design = "build/source/tracker_part.json"
 patience = 4
 
 [files]

@@ -1,6 +1,6 @@
 # Polarization tracker top level
 include = ["signoff/tracker_top.limits.toml", "signoff/coverage.toml"]
-design = "design.json"
+design = "build/source/tracker_top.json"
 patience = 4
 
 [files]
@@ -53,6 +53,11 @@ model = ["tb/macros/fakeram_256x64.v"]
 scheme = "synchroniser"
 from = ["u_ahb.cfg_req", "u_ahb.fetch_req", "u_history.fetch_ack", "u_shadow.cfg_ack"]
 reason = "request and acknowledge toggles of the configuration bundle and the history readback, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lock.locked", "u_lock.loss_toggle"]
+reason = "rotation lock state and loss toggle of the clk_core detector, each into a two-flop synchronizer on hclk"
 
 [[crossing]]
 scheme = "reset"
