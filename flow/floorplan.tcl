@@ -28,6 +28,11 @@ set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 # Keep an even number of rows, so that a mirrored copy has the same rail order
 set rows [expr {2 * int(ceil($core_width * $::env(CORE_ASPECT_RATIO) / $row_height / 2))}]
+
+# Keep the outline frozen at RTL freeze, since the top's floorplan and the outline limit are built on it
+if {$::env(CORE_FROZEN) ne ""} {
+    lassign $::env(CORE_FROZEN) core_width rows
+}
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

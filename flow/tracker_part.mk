@@ -13,6 +13,9 @@ PART_SOURCES ?= $(SOURCE_RTL)
 # Floorplan
 export CORE_UTILIZATION := 54
 export CORE_ASPECT_RATIO := 1.5
+# Core width (um) and rows of the outline frozen at RTL freeze, which later RTL keeps (specification, "RTL
+# freeze and outlines")
+export CORE_FROZEN := 98.280 546
 export CORE_MARGIN := 1.08
 export ACCUMULATOR_MACRO := fakeregfile_64x64
 export TAP_MACRO := fakeram7_64x256
