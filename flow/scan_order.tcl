@@ -78,8 +78,10 @@ proc order_chains_by_leaf {block chains {last_excluded ""}} {
         if {$out_buffer eq "NULL"} { error "no scan_out_buffer_$chain" }
         set out_input [$out_buffer findITerm A]
         lappend old_nets [$out_input getNet]
+        $out_buffer setDoNotTouch 0
         $out_input disconnect
         $out_input connect $previous
+        $out_buffer setDoNotTouch 1
 
         # Remove buffers and inverters left driving nothing
         foreach net [lsort -unique $old_nets] {

@@ -64,6 +64,8 @@ foreach members $chain_flops {
     set buffer [drive_port $block "scan_out\[$chain\]" $previous $chain]
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
+    # Keep the buffer through setup repair, which may remove it, since the tree's restitch hangs the new last flop on it
+    $buffer setDoNotTouch 1
     puts "Chain $chain: [llength $members] flops"
     incr chain
 }
