@@ -145,7 +145,7 @@ The partition has one parameter, `LANES` (4, 6 or 9, default 6). Every port is s
      - in
      - 20 each
      - east
-     - Squared 16QAM radii, unsigned, in rising order.
+     - Squared 16QAM radii, unsigned.
 
 The `cfg_*` inputs are static between configuration transfers. The top drives each of them from a register.
 
@@ -196,7 +196,7 @@ Partition behaviour
 
 After `rst_n` rises, the partition clears its accumulators, writes identity center taps (xx and yy at 1.0) and zero elsewhere into every master word, and sends every word on the tap bus, subcarrier 0 to 3, each in word order. It then waits for `cfg_loaded` and raises `obs_ready`. From then on it accepts one observation every 36/`LANES` cycles when observations are offered back to back. Observations of one subcarrier may come in any pattern, including back to back.
 
-Each accepted observation advances its subcarrier's block counter (0 to N-1). The observation at count c closes lane word c (c below 36/`LANES`): its gradient goes to the tap updater, which sends the new taps of that word's master words on the tap bus. The observation at count N-1 ends the subcarrier's Stokes block and makes one report. N is taken from `cfg_block_len` at count 0, so a new block length applies from each subcarrier's next block.
+Each accepted observation advances its subcarrier's block counter (0 to N-1). The observation at count c closes lane word c (c below 36/`LANES`): its gradient goes to the tap updater, which sends the new taps of that word's master words on the tap bus. When the updater is free, the beat of lane word c has `tap_valid` high 15 + c cycles after the cycle in which the closing observation is accepted, and at `LANES` = 9 the beat of its second master word follows a cycle later. A close that waits behind others is answered later, but every beat of a close comes within 23 cycles of that accept at `LANES` = 4, 20 at 6 and 21 at 9. The observation at count N-1 ends the subcarrier's Stokes block and makes one report, with `stokes_valid` high 8 cycles after the cycle in which that observation is accepted. At the top, the collector's input register holds the report 9 cycles after the accept, at every partition. This is cycle 1 of the rotation loop (specification, "Top: rotation tracker"), in which a round can close. N is taken from `cfg_block_len` at count 0, so a new block length applies from each subcarrier's next block.
 
 Tap beats of different subcarriers may interleave. For one subcarrier and word, beats come in the order of the closes that made them. The tap bus has no back-pressure.
 
@@ -297,7 +297,7 @@ Top ports (`tracker_top`)
      - out
      - 1
      - hclk
-     - Slave ready. Low while the hclk domain is in reset.
+     - Slave ready. Low while the hclk domain is in reset. Otherwise high, with OKAY on `ahb_hresp`, in every cycle in which no transfer of this slave is in its data phase, so on a bus with no other slave `ahb_hready` can be tied to it.
    * - `ahb_hresp`
      - out
      - 1
@@ -312,7 +312,7 @@ Top ports (`tracker_top`)
 Register map
 ------------
 
-Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response (0x48 to 0xFC included). A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing. Release 1.3, the ECO revision, adds LOCK_CTRL and LOCK_STATUS and sets the ID's revision byte to 0x02 (0x01 in release 1.2), so that firmware can tell the revisions apart.
+Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response (0x48 to 0xFC included). A write to a read-only register (STATUS, HIST_PTR, HIST_LO, HIST_HI or ID) is ignored, with an OKAY response. A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing. Release 1.3, the ECO revision, adds LOCK_CTRL and LOCK_STATUS and sets the ID's revision byte to 0x02 (0x01 in release 1.2), so that firmware can tell the revisions apart.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
      - R2_RD0 to R2_RD2
      - RW
      - 0x02000, 0x0A000, 0x12000
-     - [19:0] squared 16QAM radii.
+     - [19:0] squared 16QAM radii, in any order.
    * - 0x24
      - SC_ENABLE
      - RW
@@ -366,7 +366,7 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
      - STATUS
      - RO
      - 
-     - [0] clk_core domain in reset, as seen from hclk. [1] configuration transfer pending.
+     - [0] clk_core domain in reset, as seen from hclk. [1] configuration transfer pending, 1 from the cycle after the data phase of a configuration write until the shadow holds every value written and its acknowledge has reached the hclk side. Bit 1 reads 0 while bit 0 is 1.
    * - 0x2C
      - HIST_PTR
      - RO
@@ -381,7 +381,7 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
      - HIST_LO
      - RO
      - 
-     - Reading fetches the whole 64-bit entry that HIST_ADDR selects, returns bits [31:0] and holds bits [63:32].
+     - Reading fetches the whole 64-bit entry that HIST_ADDR selects, returns bits [31:0] and holds bits [63:32]. While the clk_core domain runs out of reset, the read takes at most 8 wait states.
    * - 0x38
      - HIST_HI
      - RO
@@ -401,12 +401,12 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
      - LOCK_STATUS
      - RO, bit 1 W1C
      - 0x0
-     - [0] locked, as seen from hclk, up to three hclk cycles late. [1] lost, set when an update that is not quiet or a clk_core reset ends a lock, cleared by writing 1 to it. Other bits ignore writes.
+     - [0] locked, as seen from hclk, up to three hclk cycles late. [1] lost, set when an update that is not quiet or a clk_core reset ends a lock, cleared by writing 1 to it. Other bits ignore writes. `locked` and the loss toggle pass separate synchronizers, so after a loss the register reads 0 for one hclk cycle, or two when the synchronizers resolve a cycle apart, before `lost` reads 1. Read it again at least two hclk cycles later before you take a 0 for a lock ended by a change of R.
 
 History entries
 ~~~~~~~~~~~~~~~
 
-Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. A round whose update is skipped (table "Transfer outcomes") writes its error-power entries and no trace entry. The eight error-power entries take 16 clk_core cycles. A round that closes sooner after the last one, which only a change of SC_ENABLE can cause, cuts the last round's entries short in releases 1.2 and 1.3 (design review, E6), so keep capture off across such a change. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
+Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each value comes from the subcarrier's latest report to reach the collector by the round's close, whether the subcarrier is enabled in SC_ENABLE or not, and is 0 until the subcarrier has reported after a clk_core reset. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. A round whose update is skipped (table "Transfer outcomes") writes its error-power entries and no trace entry. The capture_en bit is sampled in cycle 2 of the round's rotation loop for its error-power entries and in cycle 12 for its trace entry (specification, "Top: rotation tracker"), while track_en is sampled when the round closes. The eight error-power entries take 16 clk_core cycles. A round that closes sooner after the last one, which only a change of SC_ENABLE can cause, cuts the last round's entries short in releases 1.2 and 1.3 (design review, E6), so keep capture off across such a change. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
 
 Transfer outcomes
 -----------------
@@ -418,10 +418,10 @@ Every case below in which two requests meet on one address or resource has the o
 
    * - Case
      - Outcome
-   * - BLOCK_LEN written with a value below max(6, 36/`LANES`) or above 16
+   * - BLOCK_LEN written with bits [4:0] below max(6, 36/`LANES`) or above 16. The other bits are not checked.
      - ERROR response. The register keeps its value and no transfer to the shadow starts.
    * - A configuration register written while a block is in progress
-     - The register changes at once and the shadow is loaded by the next transfer. Each partition takes the block length at each subcarrier's next block start, the radii and acquisition length at the next observation, and the steps at the next tap update.
+     - The register changes at once and the shadow is loaded by the next transfer. With both clocks at their rated periods, the shadow holds the value within 8 hclk cycles of the end of the write's data phase (within 7 clk_core cycles when no transfer is in flight), and STATUS[1] reads 0 within 12 hclk cycles of the end of the last write's data phase. Each partition takes the block length at each subcarrier's next block start, the radii and acquisition length at the next observation, and the steps at the next tap update.
    * - Two writes before the first transfer completes
      - The next transfer carries both. The shadow never holds a mix of old and new values of one register.
    * - LOCK_CTRL written while a transfer is in flight
@@ -460,7 +460,7 @@ Resets
    * - Event
      - What is seen
    * - `core_rst_n` low, alone
-     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too. The lock detector's run count, `locked` and loss toggle clear. `lost` is set if LOCK_STATUS's `locked` reads 1 in the first hclk cycle that sees the reset, and keeps its value otherwise. The toggle's clear is not taken for a loss.
+     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers with their wrapped flags reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too. The lock detector's run count, `locked` and loss toggle clear. `lost` is set if LOCK_STATUS's `locked` reads 1 in the first hclk cycle that sees the reset, and keeps its value otherwise. The toggle's clear is not taken for a loss.
    * - `core_rst_n` rises
      - The core side sets its handshake toggles equal to the hclk side's for 4 cycles before it serves any request. The hclk side waits 4 hclk cycles after it sees the release, then sends the whole configuration once, the shadow raises `cfg_loaded`, and each partition, once initialized, raises `obs_ready`. The partitions send their initial taps. The transfer brings LOCK_CTRL back to the shadow, and a lock again needs R quiet updates.
    * - `hresetn` low, alone

@@ -98,7 +98,7 @@ For each tap j with master value m and gradient sum G:
 2. For a center tap (k = 4) and `cfg_reg_shift` = r above 0: `m2 = sat_20(m1 + rnd_r(T - m1))`, with T the Jones entry of the tap's filter shifted left by 4 bits (Q1.14 to Q2.18). Otherwise `m2 = m1`.
 3. The tap sent is `sat_12(rnd_8(m2))`.
 
-The Jones entry used is the one held in the partition's Jones register when the update is computed.
+The Jones entry used is the one held in the partition's Jones register when the update is computed, two cycles before the update's beat is on the tap bus.
 
 Stokes accumulator
 ------------------
@@ -114,7 +114,7 @@ The plain means of S1 to S3 are zero for any unitary rotation of two independent
 Top: Stokes collector
 ---------------------
 
-Each partition's report is registered in an input register opposite its east edge, so four reports in one cycle are all taken. The collector keeps the latest report of each of the 16 subcarriers. A later report of a subcarrier replaces the earlier one until the round closes. A round closes in the cycle in which every subcarrier enabled in SC_ENABLE has reported at least once since the last close. No round closes while SC_ENABLE is 0. In the next cycle the round's four partial sums of p12 and p13 and a copy of the error powers are registered from the stored reports of the enabled subcarriers, and the reported flags are cleared, except for reports that are stored in that same cycle.
+Each partition's report is registered in an input register opposite its east edge, so four reports in one cycle are all taken. The collector keeps the latest report of each of the 16 subcarriers. A later report of a subcarrier replaces the earlier one until the round closes. A round closes in the cycle in which every subcarrier enabled in SC_ENABLE has reported at least once since the last close. No round closes while SC_ENABLE is 0. In the next cycle the round's four partial sums of p12 and p13 are registered from the stored reports of the enabled subcarriers, and the reported flags are cleared, except for reports that are stored in that same cycle. A copy of the latest error powers of all 16 subcarriers, enabled or not, is registered in the same cycle for the history.
 
 Top: rotation tracker
 ---------------------
@@ -287,7 +287,7 @@ The partition's grid has M5 straps of 0.12 um at a 10.8 um pitch and M6 straps o
      - 30% of the period
      - Adjacent blocks in shift.
 
-Every budget counts from the mean clock arrival at the registers of its level. The top's tree therefore drives each partition's clock pin early by that partition's insertion delay, as its Liberty view gives it. A partition's scan inputs also hold against an arrival 25 ps before its mean, because at the fast corner the top's registers run ahead of the partition's. In functional mode `scan_en` is held at 0, because it only changes with the clocks stopped, and shift mode times it.
+Every budget counts from the mean clock arrival at the registers of its level. The top's tree therefore drives each partition's clock pin early by that partition's insertion delay, as its Liberty view gives it. A partition's scan inputs also hold against an arrival 25 ps before its mean, because at the fast corner the top's registers run ahead of the partition's. The top's functional constraints hold `scan_en` at 0 and the shift constraints of both levels hold it at 1, so the top times it as data in neither mode. Only the partition's functional constraints time it, with the scan ports' budget. Its settling time is an open item (integration notes, "Limitations and open items").
 
 Planned size
 ------------
