@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # Sources of the current revision: rtl/, tb/, the model, the constraints and the design descriptions stay frozen
 # at release 1.2, and these patches, applied in order to a copy in build/source, make the revision's sources
 SOURCE := build/source
-SOURCE_PATCHES := eco/rotation_lock.patch
+SOURCE_PATCHES := eco/rotation_lock.patch eco/release13_fixes.patch
 SOURCE_COPIED := rtl tb model constraints design.json designs
 SOURCE_FILES := $(addprefix $(SOURCE)/,$(sort $(shell git ls-files $(SOURCE_COPIED)) \
     $(shell sed -n 's|^+++ b/||p' $(SOURCE_PATCHES))))
