@@ -52,7 +52,8 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.cfg_req", "u_ahb.fetch_req", "u_history.fetch_ack", "u_shadow.cfg_ack"]
-reason = "request and acknowledge toggles of the configuration bundle and the history readback, each into a two-flop synchronizer"
+gated_by = ["u_reset.core_rst_q_n"]
+reason = "request and acknowledge toggles of the configuration bundle and the history readback, each into a two-flop synchronizer; the clk_core synchronizers clear synchronously with the stretched clk_core reset, which a counter holds for 16 cycles after the pin's synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
