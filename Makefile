@@ -30,8 +30,8 @@ help:
 MUTANT_PROOF_JOBS ?= 3
 
 .PHONY: check-mutant-proof
-check-mutant-proof:
-	python3 checks/mutant_proof/prove.py --jobs $(MUTANT_PROOF_JOBS) --out $(CHECKS_OUT)/mutant_proof
+check-mutant-proof: $(SOURCE).stamp
+	python3 checks/mutant_proof/prove.py --jobs $(MUTANT_PROOF_JOBS) --source $(SOURCE) --out $(CHECKS_OUT)/mutant_proof
 
 # Copy the frozen sources as committed and apply each patch, which must apply exactly
 .PHONY: source

@@ -15,7 +15,7 @@ import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
-DESIGN = ROOT / "designs" / "tracker_part.json"
+SOURCE = ROOT / "build" / "source"
 CLOCK = "clk_core"
 GATE_CELL = "ICGx1_ASAP7_75t_R"
 MEMORY_CLOCKS = {"fakeram7_64x256": ["clk"], "fakeregfile_64x64": ["rclk", "wclk"]}
@@ -41,17 +41,17 @@ def param(value, width):
 
 # Copy the RTL, with the mutation applied in the gate copy
 def prepare(work, side, patch=None):
-    shutil.copytree(ROOT / "rtl", work / side / "rtl")
+    shutil.copytree(SOURCE / "rtl", work / side / "rtl")
     if patch is None:
         return
-    done = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "-d", str(work / side),
+    done = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(work / side),
                            "-i", str(patch)], capture_output=True, text=True)
     if done.returncode != 0:
         raise ProofError(f"{patch.name} does not apply: {done.stdout.strip()} {done.stderr.strip()}")
     leftovers = list((work / side).rglob("*.rej")) + list((work / side).rglob("*.orig"))
     if leftovers:
         raise ProofError(f"{patch.name} left {leftovers[0].name}")
-    changed = [path for path in (ROOT / "rtl").iterdir()
+    changed = [path for path in (SOURCE / "rtl").iterdir()
                if path.read_bytes() != (work / side / "rtl" / path.name).read_bytes()]
     if not changed:
         raise ProofError(f"{patch.name} changes nothing")
@@ -68,7 +68,7 @@ def build(work, side, patch=None):
 
 # Read one copy, flatten it and keep the clock gates and memories as boxes
 def elaborate(work, side, timeout):
-    design = json.loads(DESIGN.read_text())
+    design = json.loads((SOURCE / "designs" / "tracker_part.json").read_text())
     files = [str(work / side / pathlib.Path(name)) for name in design["files"]]
     script = work / f"{side}.ys"
     script.write_text("\n".join([
@@ -341,13 +341,16 @@ def prove(work, seconds):
 
 
 def main():
+    global SOURCE
     parser = argparse.ArgumentParser(description="Prove mutants of the partition equivalent to its RTL")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "mutant_proof"))
+    parser.add_argument("--source", default=str(SOURCE), help="the revision's patched copy of the sources")
     parser.add_argument("--list", default=str(HERE / "mutants.toml"))
     parser.add_argument("--only", nargs="*", help="names of the mutants to prove")
     parser.add_argument("--seconds", type=int, default=600, help="time limit of each proof")
     parser.add_argument("--jobs", type=int, default=1, help="mutants proved at once")
     args = parser.parse_args()
+    SOURCE = pathlib.Path(args.source).resolve()
 
     mutants = tomllib.loads(pathlib.Path(args.list).read_text())["mutant"]
     if args.only:
