@@ -161,7 +161,7 @@ The architecture plan was reviewed against the requirements before design work. 
 Rotation lock ECO
 -----------------
 
-A reading of the design of the rotation lock ECO, release 1.3, added E1 to E5. Each was shown with a concrete failing case and is fixed in the design as the specification (sections "Top: rotation tracker" and "Top: rotation lock detector") and the interface document give it. The last column names the model tests and the testbench cases that cover each finding. Sign-off runs the lock cases in sequence, each from its own power-on, in one of its twelve runs (`+test=registers+lock_basic+lock_step+lock_limits+lock_overlap+lock_reset_core+lock_reset_ahb`), and `make eco-bench` runs each case alone. E6 was found by the testbench of the ECO and is a fault of release 1.2 that the ECO does not mend.
+A reading of the design of the rotation lock, added to the top in release 1.3, found E1 to E5. Each was shown with a concrete failing case and is fixed in the design as the specification (sections "Top: rotation tracker" and "Top: rotation lock detector") and the interface document give it. The last column names the model tests and the testbench cases that cover each finding. Sign-off runs the lock cases in sequence, each from its own power-on, in one of its twelve runs (`+test=registers+lock_basic+lock_step+lock_limits+lock_overlap+lock_reset_core+lock_reset_ahb`). E6 was found by the lock's testbench and is a fault of release 1.2, mended in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ A reading of the design of the rotation lock ECO, release 1.3, added E1 to E5. E
    * - E2
      - With `locked` = 1, `core_rst_n` pulses. J returns to the identity and the detector clears, while the hclk side keeps its copy of the toggle, so firmware reads LOCK_STATUS = 0 with `lost` = 0, as after raising R. A real loss one clk_core cycle before the reset is dropped too.
      - high
-     - The hclk side sets `lost` in the first hclk cycle that sees the clk_core reset if its synchronized `locked` reads 1 then, and its copy of the toggle follows the toggle while the clk_core side is not ready.
+     - The hclk side sets `lost` in the first hclk cycle that sees the clk_core reset if its synchronized `locked` reads 1 then. `locked` holds until the fifth clk_core edge of the reset, after the hclk side has seen it, and the toggle keeps its value through the reset, so a loss judged before it still reaches the hclk side.
      - Testbench case test=lock_reset_core (`core_rst_n` alone while locked, and a loss one cycle before a clk_core reset, with `lost` = 1 after each and no other loss). The model has no hclk side. Its test lock_core_reset_clears covers the clear of the clk_core side only.
    * - E3
      - With `locked` = 1 and a count of 15, `hresetn` pulses and the transfer after it sends track_en = 0 and R = 0. No update follows, so LOCK_STATUS reads 1 for good, and after R = 8 and CTRL = 1 the first quiet update relocks at once.
@@ -198,7 +198,7 @@ A reading of the design of the rotation lock ECO, release 1.3, added E1 to E5. E
      - Resolved by E1, since the compare is on the unsaturated 40-bit means. The specification gives the bound: at track_shift 8 or more a saturated delta is never quiet, at any T. A loop that diverges without saturating can still be judged quiet at a large T, so T must be set below the disturbance that it is to catch.
      - Model tests e5_saturated_delta_never_quiet (the bound at track_shift 0 to 20 and the boundary mean 4,194,240 at shift 7) and lock_diverging_loop_at_largest_threshold (a diverging loop whose means stay below the largest limit locks). Testbench case test=lock_limits (T = 0 and T = 0xFFFF with a diverging loop).
    * - E6
-     - After an SC_ENABLE change, with capture on, two rounds close one clk_core cycle apart. The second round restarts the error-power writes of the first, which take 16 cycles for eight entries, so the first round's entries are cut short and the history's assertion that rounds do not overlap fails. The interface document promises eight entries for each closed round. Found by the ECO's testbench. It is a fault of release 1.2, which release 1.3 keeps.
+     - After an SC_ENABLE change, with capture on, two rounds close one clk_core cycle apart. The second round restarts the error-power writes of the first, which take 16 cycles for eight entries, so the first round's entries are cut short and the history's assertion that rounds do not overlap fails. The interface document promises eight entries for each closed round. Found by the lock's testbench. It is a fault of release 1.2.
      - low
-     - None in release 1.3, which leaves the history as it was. You can keep capture off across a change of SC_ENABLE.
-     - Testbench case test=overlap_capture, which fails in both releases (assertion at `top_history.v` line 82) and stands in the pending list. It is not among sign-off's runs.
+     - Each round that closes with capture on copies its error powers into one of three slots, written oldest first. The shadow loads a transfer only while at most one round waits or is written, so no round finds the slots full (specification, "Top: configuration and history").
+     - Testbench cases test=overlap_capture (16 pairs of rounds 1 to 35 cycles apart after an SC_ENABLE change, each round's entries and values read back in close order) and test=capture_burst (SC_ENABLE rewritten back to back with capture on). Both fail on release 1.2's history and run in sign-off's bench.

@@ -329,7 +329,7 @@ Both reset pins are asynchronous and active low. Each enters a synchronizer on i
      - What it resets
      - What the other domain sees
    * - `core_rst_n`
-     - One `clk_core` cycle. The block stretches it so that each partition's own reset is low for at least 4 `clk_core` cycles.
+     - One `clk_core` cycle. The block stretches it so that each partition's own reset is low for at least 16 `clk_core` cycles.
      - Partitions, collector, tracker, Jones registers (to the identity), configuration shadow and history pointers. `obs<p>_ready` and `tap<p>_valid` fall at once.
      - The hclk registers keep their values. The hclk side latches the reset, so a pulse shorter than an `hclk` cycle is seen too. STATUS bit 0 is set, and a HIST_LO read that waits, or that is issued during the reset, ends with ERROR.
    * - `hresetn`
@@ -400,10 +400,10 @@ Registers
 
 The AHB-Lite slave decodes address bits [7:2], so it occupies a 64-byte window, and you assign its base address. Only word transfers are supported, and every other size gets an ERROR response. The register map is in the interface document, section "Register map", and the outcome of conflicting transfers in section "Transfer outcomes".
 
-Release 1.3: the rotation lock ECO
-----------------------------------
+Release 1.3
+-----------
 
-Release 1.3 is release 1.2's top with one functional ECO, made on its routed database: no port of either level changes, and the partition, its layout and its views stay as they are. You see these changes:
+Release 1.3 lays out both levels again, inside the frozen outlines and with the same pins, from the frozen RTL with two patches. No port of either level changes. You see these changes:
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +416,14 @@ Release 1.3 is release 1.2's top with one functional ECO, made on its routed dat
      - The revision byte [15:8] reads 0x02, so the ID is 0x5054_0206 at `LANES` = 6 (0x5054_0106 in release 1.2).
    * - Overlapping rounds
      - A tracked round that closes while a Jones update is in flight starts no update (interface document, "Transfer outcomes"). Such rounds occur only after a change of SC_ENABLE. In release 1.2 both rounds started from the same J, and the later update overwrote the earlier one.
-   * - `ahb_hrdata` in the top's Liberty views
-     - The read data of the new registers joins the old read data by a gate before each output buffer of bits 0 to 19, so the clock-to-output arcs of those bits are slower. At the smallest load and slew of the tables they grow by 137 to 301 ps at SS (the slowest bit from 471 to 744 ps) and by 63 to 131 ps at FF. Bits 20 to 31 change by 1 to 2 ps, `ahb_hreadyout` by +14 ps and `ahb_hresp` by +37 ps at SS, where the ECO's repair buffered nets of the slave's state. The specification's port budget still holds (half the hclk period). The views are in `views/tracker_top_eco1` beside release 1.2's in `views/tracker_top`, from the development build of the ECO (overview "Polarization tracker", section "Release 1.3").
-   * - Layout
-     - Cells are added in the spine where the routed top had free sites. No cell of release 1.2 moves, changes its size or goes, and the outline, pins and power grid stay.
+   * - History
+     - Every round that closes with capture on writes its eight error-power entries, in the order of the closes. While two rounds' entries are still to be written, a configuration transfer waits for one of them, up to 16 `clk_core` cycles.
+   * - Tap updates
+     - Each update applies one TAP_STEP value, the one in the shadow when the update is issued, to both of its steps.
+   * - Resets
+     - The clk_core reset is stretched to at least 16 cycles (4 in release 1.2), and each domain sees the other's reset two or three of its own edges after it falls, through a two-flop synchronizer.
+   * - Views
+     - Both levels' LEF, Liberty, SDC and scan descriptions come from the new layout (`views/`). The outlines, pins and pin order are those of release 1.2.
 
 Supply, bumps and power
 -----------------------

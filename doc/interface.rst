@@ -30,7 +30,7 @@ The partition has one parameter, `LANES` (4, 6 or 9, default 6). Every port is s
      - in
      - 1
      - east
-     - Synchronous reset, active low, from the top's synchronizer. Low for at least 4 cycles.
+     - Synchronous reset, active low, from the top's synchronizer. Low for at least 16 cycles.
    * - `scan_en`
      - in
      - 1
@@ -312,7 +312,7 @@ Top ports (`tracker_top`)
 Register map
 ------------
 
-Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response (0x48 to 0xFC included). A write to a read-only register (STATUS, HIST_PTR, HIST_LO, HIST_HI or ID) is ignored, with an OKAY response. A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing. Release 1.3, the ECO revision, adds LOCK_CTRL and LOCK_STATUS and sets the ID's revision byte to 0x02 (0x01 in release 1.2), so that firmware can tell the revisions apart.
+Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address not listed reads as 0 and ignores writes, with an OKAY response (0x48 to 0xFC included). A write to a read-only register (STATUS, HIST_PTR, HIST_LO, HIST_HI or ID) is ignored, with an OKAY response. A transfer whose `ahb_hsize` is not 2 gets an ERROR response and changes nothing. Release 1.3 adds LOCK_CTRL and LOCK_STATUS and sets the ID's revision byte to 0x02 (0x01 in release 1.2), so that firmware can tell the revisions apart.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An address 
 History entries
 ~~~~~~~~~~~~~~~
 
-Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each value comes from the subcarrier's latest report to reach the collector by the round's close, whether the subcarrier is enabled in SC_ENABLE or not, and is 0 until the subcarrier has reported after a clk_core reset. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. A round whose update is skipped (table "Transfer outcomes") writes its error-power entries and no trace entry. The capture_en bit is sampled in cycle 2 of the round's rotation loop for its error-power entries and in cycle 12 for its trace entry (specification, "Top: rotation tracker"), while track_en is sampled when the round closes. The eight error-power entries take 16 clk_core cycles. A round that closes sooner after the last one, which only a change of SC_ENABLE can cause, cuts the last round's entries short in releases 1.2 and 1.3 (design review, E6), so keep capture off across such a change. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
+Each closed round writes eight error-power entries when capture is on. Entry k of a round holds the error power of global subcarrier 2k in bits [31:0] and of 2k+1 in bits [63:32]. Each value comes from the subcarrier's latest report to reach the collector by the round's close, whether the subcarrier is enabled in SC_ENABLE or not, and is 0 until the subcarrier has reported after a clk_core reset. Each Jones update writes one trace entry when capture is on: a.re [15:0], a.im [31:16], b.re [47:32], b.im [63:48]. A round whose update is skipped (table "Transfer outcomes") writes its error-power entries and no trace entry. The capture_en bit is sampled when the round closes for its error-power entries, as track_en is, and in cycle 12 of the round's rotation loop for its trace entry (specification, "Top: rotation tracker"). A round's eight error-power entries take 16 clk_core cycles. Rounds that close while earlier rounds' entries are still being written wait, and every round's entries are written in the order of the closes. Each ring has its own 8-bit write pointer, which starts at 0 after a clk_core reset and wraps after 255. Memory contents are not cleared by reset.
 
 Transfer outcomes
 -----------------
@@ -421,7 +421,7 @@ Every case below in which two requests meet on one address or resource has the o
    * - BLOCK_LEN written with bits [4:0] below max(6, 36/`LANES`) or above 16. The other bits are not checked.
      - ERROR response. The register keeps its value and no transfer to the shadow starts.
    * - A configuration register written while a block is in progress
-     - The register changes at once and the shadow is loaded by the next transfer. With both clocks at their rated periods, the shadow holds the value within 8 hclk cycles of the end of the write's data phase (within 7 clk_core cycles when no transfer is in flight), and STATUS[1] reads 0 within 12 hclk cycles of the end of the last write's data phase. Each partition takes the block length at each subcarrier's next block start, the radii and acquisition length at the next observation, and the steps at the next tap update.
+     - The register changes at once and the shadow is loaded by the next transfer. With both clocks at their rated periods, the shadow holds the value within 8 hclk cycles of the end of the write's data phase (within 7 clk_core cycles when no transfer is in flight), and STATUS[1] reads 0 within 12 hclk cycles of the end of the last write's data phase. While capture is on and two rounds' error-power entries are still to be written, the shadow holds the transfer until one round's entries are done, at most 16 clk_core cycles more. Each partition takes the block length at each subcarrier's next block start, the radii and acquisition length at the next observation, and the steps at the next tap update.
    * - Two writes before the first transfer completes
      - The next transfer carries both. The shadow never holds a mix of old and new values of one register.
    * - LOCK_CTRL written while a transfer is in flight
@@ -452,7 +452,7 @@ Every case below in which two requests meet on one address or resource has the o
 Resets
 ------
 
-`core_rst_n` and `hresetn` are asynchronous at the pins. Each has a synchronizer that asserts at once and releases on the second rising edge of its clock. The clk_core synchronizer's output is stretched so that each partition's `rst_n` is low for at least 4 cycles.
+`core_rst_n` and `hresetn` are asynchronous at the pins. Each has a synchronizer that asserts at once and releases on the second rising edge of its clock. The clk_core synchronizer's output is stretched so that each partition's `rst_n` is low for at least 16 cycles. Each domain sees the other's reset through a two-flop synchronizer, so the hclk side sees `core_rst_n` low from the second or third hclk edge after it falls, and the clk_core side sees `hresetn` from the second or third clk_core edge.
 
 .. list-table::
    :header-rows: 1
@@ -460,10 +460,10 @@ Resets
    * - Event
      - What is seen
    * - `core_rst_n` low, alone
-     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers with their wrapped flags reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too. The lock detector's run count, `locked` and loss toggle clear. `lost` is set if LOCK_STATUS's `locked` reads 1 in the first hclk cycle that sees the reset, and keeps its value otherwise. The toggle's clear is not taken for a loss.
+     - `obs<p>_ready` falls at once. Partitions, collector, tracker, Jones registers (identity), shadow (reset values, not loaded) and history pointers with their wrapped flags reset. The hclk registers keep their values. A HIST_LO read that is waiting, or that is issued while the hclk side sees the clk_core reset, ends with ERROR, and a late acknowledge is discarded. The hclk side latches the reset, so a pulse shorter than an hclk cycle is seen too. The lock detector's run count clears, and `locked` clears from the fifth clk_core cycle of the reset, once the hclk side has seen it. The loss toggle keeps its value, and a loss that the detector judged before the reset is recorded even when it reaches the hclk side after the reset does. `lost` is set if LOCK_STATUS's `locked` reads 1 in the first hclk cycle that sees the reset, and keeps its value otherwise.
    * - `core_rst_n` rises
      - The core side sets its handshake toggles equal to the hclk side's for 4 cycles before it serves any request. The hclk side waits 4 hclk cycles after it sees the release, then sends the whole configuration once, the shadow raises `cfg_loaded`, and each partition, once initialized, raises `obs_ready`. The partitions send their initial taps. The transfer brings LOCK_CTRL back to the shadow, and a lock again needs R quiet updates.
    * - `hresetn` low, alone
-     - `ahb_hreadyout` falls and no address phase is accepted. The registers take their reset values, LOCK_CTRL and `lost` included. The clk_core side ignores the request lines, keeps its shadow and keeps running, and the lock detector goes on judging updates with the shadow's LOCK_CTRL. A loss in this time is not recorded.
+     - `ahb_hreadyout` falls and no address phase is accepted. The registers take their reset values, LOCK_CTRL and `lost` included. The clk_core side ignores the request lines, keeps its shadow and keeps running, and the lock detector goes on judging updates with the shadow's LOCK_CTRL. Its loss toggle clears, and a loss in this time is not recorded.
    * - `hresetn` rises
      - `ahb_hreadyout` stays low until the synchronizer releases (two hclk edges), so a transfer offered in the first cycle after the pin rises waits and then completes normally. The hclk side waits 4 cycles, then sends the whole configuration (reset values) once, so the registers and the shadow agree again. That transfer sends R = 0, which clears the run count and `locked` once the shadow has loaded it, with no loss, so LOCK_STATUS reads 0 even if no update follows.

@@ -23,7 +23,7 @@ Clocks, modes and resets
 
 The modes are `func` and `shift`. In `shift`, `scan_en` is 1 and both clocks run at 10 ns.
 
-`core_rst_n` and `hresetn` enter one synchronizer each (asynchronous assertion, release on the second edge). Every other register resets synchronously or has no reset, because the ASAP7 scan flop has no asynchronous reset. Each domain's reset state is synchronized into the other domain by a second synchronizer of the same kind. What a reset of each domain alone does is listed in the interface document.
+`core_rst_n` and `hresetn` enter one synchronizer each (asynchronous assertion, release on the second edge). Every other register resets synchronously or has no reset, because the ASAP7 scan flop has no asynchronous reset. The clk_core reset is stretched to at least 16 cycles. Each domain's reset state passes into the other domain through a reset synchronizer of the same kind, which latches a pulse of any width, and a two-flop synchronizer behind it. Only the two-flop synchronizer's output is read as data, so every decision on the other domain's reset state is taken on a value that is steady at the clock edge. The values that cross from clk_core to hclk (the configuration and readback acknowledges and the lock state) hold until the fifth clk_core edge of a clk_core reset, so they never change before the hclk side sees the reset. What a reset of each domain alone does is listed in the interface document.
 
 Fixed-point formats
 -------------------
@@ -174,7 +174,7 @@ Release 1.2 has the fault that this rule removes. Two tracked rounds that close 
 Top: rotation lock detector
 ---------------------------
 
-Release 1.3, the ECO revision of the top (ID revision byte 0x02), adds a detector that tells firmware when the rotation loop has settled and whether a settled loop has been disturbed since. The partition and the ports of both levels do not change. LOCK_CTRL sets a threshold T (16 bits, unsigned) and a run length R (4 bits), and LOCK_STATUS shows `locked` and a sticky `lost` (interface document, register map). Both reset to 0, which turns the detector off, so a design that never writes LOCK_CTRL behaves as release 1.2 apart from the overlap rule of the tracker.
+Release 1.3 (ID revision byte 0x02) adds to the top a detector that tells firmware when the rotation loop has settled and whether a settled loop has been disturbed since. The ports of both levels do not change. LOCK_CTRL sets a threshold T (16 bits, unsigned) and a run length R (4 bits), and LOCK_STATUS shows `locked` and a sticky `lost` (interface document, register map). Both reset to 0, which turns the detector off, so a design that never writes LOCK_CTRL behaves as release 1.2 apart from the overlap rule of the tracker.
 
 Every update is judged on its round's means m12 and m13, as step 1 of the tracker forms them, before the shift by track_shift and without its rounding term. The update is quiet when `|m12| <= T * 2^K` and `|m13| <= T * 2^K`, with K = 6. The means do not depend on track_shift, so the meaning of a lock stays the same when you change TRACK_STEP. A test on delta would change with it. With a limit of 64 on delta, a loop that is locked at shift 10 and then moved to shift 14 would see a mean of 500,000 as a delta of 31 and call it quiet.
 
@@ -210,7 +210,7 @@ The detector has a run count of 4 bits that saturates at 15, `locked` and a loss
 
 The count is kept across a change of T or of a non-zero R, so raising R above the count lets `locked` fall at the next quiet update without a loss. The detector keeps its own copy of the update's track_shift, taken when the tracker takes it for its partial products in cycle 4. Its register stage loads in cycle 6 from the join stage's totals of cycle 5, with the rounding term taken back out exactly: a valid bit, strobed by the update's own stage valid, and for each mean its low 23 bits and whether the bits above them extend its sign, since no limit reaches 2^22. The quiet test uses the shadow's T in cycle 6 and the count its R in cycle 6, and the count, `locked` and the toggle load in cycle 7. The detector adds no cycle to the loop. Of the loop's data registers only the two totals of cycle 5 gain a load, and the detector reads the stage valids of cycles 4 and 6.
 
-The hclk side takes `locked` through a two-flop synchronizer, so LOCK_STATUS shows it up to three hclk cycles late. The loss toggle passes a two-flop synchronizer of its own, and a copy register follows the synchronized toggle in every hclk cycle. `lost` is set when the two differ while the hclk side is ready (its settle counter after either reset is at 4), and also in the first hclk cycle that sees the clk_core reset if the synchronized `locked` reads 1 then. A clk_core reset that ends a lock is a loss to firmware, and the toggle's return to 0 in that reset is not taken for one. The reset reaches the hclk side at once, while a 0 of `locked` needs two hclk edges to pass its synchronizer, so a loss one clk_core cycle before a clk_core reset still reads `locked` = 1 in that first hclk cycle and sets `lost`.
+The hclk side takes `locked` through a two-flop synchronizer, so LOCK_STATUS shows it up to three hclk cycles late. The loss toggle passes a two-flop synchronizer of its own, and a copy register follows the synchronized toggle in every hclk cycle. `lost` is set when the two differ while the hclk side is ready (its settle counter after either reset is at 4), or after a clk_core reset that came while it was ready, and also in the first hclk cycle that sees the clk_core reset if the synchronized `locked` reads 1 then. A clk_core reset that ends a lock is a loss to firmware. The toggle keeps its value through a clk_core reset and clears with the hclk reset, so no reset flips it, and a flip just before a clk_core reset still reaches the copy. The hclk side sees the clk_core reset two or three hclk edges after it falls, and `locked` holds until the fifth clk_core edge of the reset, at least 3.56 ns after the fall. Its own synchronizer then adds two or three hclk edges, so a lock that the reset ends still reads `locked` = 1 in the first hclk cycle that sees the reset, and sets `lost`, unless the reset's first synchronizer stage takes over 1 ns to resolve.
 
 No loss is missed by the hclk side's sampling. Updates start at least 11 clk_core cycles (9.78 ns) apart, and two losses need three updates (loss, relock, loss), so two flips of the toggle are at least 22 cycles (19.6 ns) apart, almost 8 hclk periods. The hclk side needs the toggle steady for one hclk period (2.5 ns) plus its setup to sample it, and it compares it with its copy in every cycle. Such short spacings occur only after changes of SC_ENABLE. Each change needs a shadow load, and loads are at least three hclk cycles apart (request toggle, two-flop synchronizer, acknowledge).
 
@@ -244,6 +244,8 @@ Top: configuration and history
 The hclk side sends the configuration registers to the clk_core shadow as one bundle by a request toggle, a two-flop synchronizer and an acknowledge toggle back. The core side compares the synchronized request with its acknowledge, loads the whole bundle when they differ, and sets the acknowledge equal. A bundle is sent after a register write, and once after either domain leaves reset, when the two toggles agree. The shadow drives each partition's `cfg_*` inputs from its own register.
 
 History capture writes the two single-port 256x64 rings, capture first and a readback at most one cycle later. A readback is served by the same toggle scheme in both directions and fetches the whole 64-bit entry.
+
+A round's error-power entries are written one every other cycle, 16 cycles a round, so that a readback waits at most one cycle. The error powers of each round that closes with capture on are copied into one of three slots (512 registers each, behind a gate of their own), and the slots are written oldest first, back to back. Reports close rounds at least one subcarrier's block apart (24 cycles at `LANES` = 9, 36 at 6), but a shadow load that changes SC_ENABLE can close a round at once. The shadow therefore loads only while at most one round waits or is written, so the round of a load and the round of one report always find a free slot. An assertion checks that no round with capture on closes while every slot is taken.
 
 Clock gating
 ------------
@@ -354,7 +356,7 @@ The cells are counted by module in a hierarchical synthesis of the same RTL with
      - 19,709
      - 1,630
    * -
-     - Stokes collector, with the store of 16 reports of three 32-bit sums (1,536 registers) and the round's copy of the error powers (512)
+     - Stokes collector, with the store of 16 reports of three 32-bit sums (1,536 registers)
      - 13,103
      - 2,889
    * -
@@ -428,7 +430,7 @@ An array of sixteen 19 x 9-bit products serves all four stages, since a 19-bit s
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit 1f913f1. Later changes to it are made as ECOs, with the frozen RTL and scripts left as they are. The first functional ECO, release 1.3, adds the rotation lock detector and the tracker's rule for overlapping rounds to the top (sections "Top: rotation tracker" and "Top: rotation lock detector") and changes the ID's revision byte to 0x02. One change since touches only simulation checks: the partition's two assertions (a read against a pending write in the gradient lane, a lost close in the tap updater) arm once their unit has seen the reset, so that they stay quiet from the random and all-ones starts of the gate-level runs before the reset reaches the partition. The flag feeds only the assertions, and synthesis gives byte-identical netlists of both levels with and without it. The outlines below follow from the synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
+The RTL is frozen at commit 1f913f1. Later changes to the RTL, the testbench and the model are patches in `eco/`, which the build applies in order to a copy of the frozen files, so the frozen files stay as they are. Release 1.3's patches add the rotation lock detector and the tracker's rule for overlapping rounds (sections "Top: rotation tracker" and "Top: rotation lock detector"), change the ID's revision byte to 0x02, take both of a tap update's steps at its issue, queue the rounds' error powers for the history, and pass each domain's reset state to the other through a two-flop synchronizer. Both levels of release 1.3 are laid out again from the patched sources, inside the frozen outlines. One earlier change touches only simulation checks: the partition's two assertions (a read against a pending write in the gradient lane, a lost close in the tap updater) arm once their unit has seen the reset, so that they stay quiet from the random and all-ones starts of the gate-level runs before the reset reaches the partition. The flag feeds only the assertions, and synthesis gives byte-identical netlists of both levels with and without it. The outlines below follow from the frozen RTL's synthesized area at 54% starting utilization and a 1.5:1 partition, and from the column of four partitions with 10 um channels and a 35 um spine at the top.
 
 .. list-table::
    :header-rows: 1
