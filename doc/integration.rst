@@ -456,7 +456,7 @@ The supply enters only at 39 flip-chip bumps of 16 um on a 50 um grid, three col
 
 The release run fed the grid from these bumps. The bump list is derived from the top's power grid, so a change of the grid moves it.
 
-The peak power is the power over the workload's sustained acquisition window, from `sustain_start_ns` to `sustain_end_ns` of the top testbench's workload run (390.1 to 3490.1 ns in the release run). The idle window runs from `idle_start_ns` to `idle_end_ns` (5195.1 to 7295.1 ns in the same run). Each memory counts at the specification's estimate (1 mW for each `fakeregfile_64x64`, 3 mW for the `fakeram7_64x256` and 1.5 mW for each `fakeram_256x64`) in place of the power tables of the placeholder views, plus the leakage that the views keep (128.9 uW a memory) and the switching power of the nets that the memory drives (specification, "Floorplan, power and budgets"). In the release runs the partition's seven memories drew 10.24 mW against their estimates' 9 mW, and the top's two drew 3.26 mW against 3 mW. All figures are at TT.
+The peak power is the power over the workload's sustained acquisition window, from `sustain_start_ns` to `sustain_end_ns` of the top testbench's workload run (399.9 to 3499.9 ns in the release run). The idle window runs from `idle_start_ns` to `idle_end_ns` (5195.1 to 7295.1 ns in the same run). Each memory counts at the specification's estimate (1 mW for each `fakeregfile_64x64`, 3 mW for the `fakeram7_64x256` and 1.5 mW for each `fakeram_256x64`) in place of the power tables of the placeholder views, plus the leakage that the views keep (128.9 uW a memory) and the switching power of the nets that the memory drives (specification, "Floorplan, power and budgets"). In the release runs the partition's seven memories drew 10.24 mW against their estimates' 9 mW, and the top's two drew 3.26 mW against 3 mW. All figures are at TT.
 
 .. list-table::
    :header-rows: 1

@@ -294,7 +294,7 @@ Every budget counts from the mean clock arrival at the registers of its level. T
 Planned size
 ------------
 
-The architecture plan estimated about 25,000 standard cells a partition and about 116,000 for the whole tracker. Trial synthesis at `LANES` = 6 corrected the plan to about 35,000 cells a partition and 38,000 at the top, about 177,000 in all, 53% above the first estimate. `LANES` = 4 is the only lane count near the first estimate, and it takes 9 cycles per observation against the goal of 6.0, so `LANES` = 6 is kept. Nothing was added to the function or cut from it to move the count.
+The architecture plan estimated about 25,000 standard cells a partition and about 116,000 for the whole tracker. Trial synthesis at `LANES` = 6 corrected the plan to about 35,000 cells a partition and 38,000 at the top, about 177,000 in all, 53% above the first estimate. `LANES` = 4 is the only lane count near the first estimate, and it takes 9 cycles per observation against the goal of 6.0, so `LANES` = 6 is kept. Nothing was added to the function or cut from it to move the count. The table gives the cells of release 1.2's synthesis. Release 1.3 synthesizes to 34,940 cells a partition (8 more registers in the tap updater) and 39,232 at the top (7,185 registers), about 179,000 in all, with the lock detector and the history's three slots of 512 registers in place of the collector's single copy.
 
 .. list-table::
    :header-rows: 1

@@ -317,3 +317,47 @@ The rows of commits 5d69879, e87b212, b21a7a9 and ee214c7 ran on a working histo
      - 0
      - 1,324 cells added, none moved; 48,275 placed; drop 0.89%
 
+   * - `defects_1.3.rst`
+     - 0351f54
+     - partition and top, RTL
+     - testbench runs of the three faults' cases on the unmended and the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release_1.3.rst`
+     - 1c2c06f
+     - partition
+     - runs 2 and 3 (tap updater's mend): stopped at detailed routing (die grown past the frozen outline), then at the clock tree (scan output buffers removed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DRT-0073 on 505 pins (run 2)
+     - die 100.710 x 150.120 um (run 2)
+   * - `release_1.3.rst`
+     - 1ab388d
+     - partition, top
+     - run 6, both levels to GDS and whole sign-off runs side by side
+     - +10.4 partition, +32.3 top (sign-off)
+     - 0
+     - +6284, +6160 (sign-off)
+     - +14.0, +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - top crossings failed (gated_by), top power taken without the partition's outputs
+   * - `release_1.3.rst`
+     - b3ee512
+     - partition, top
+     - release build: make signoff on a clean clone, both levels to GDS, whole runs with --record, own checks
+     - +10.4 partition, +32.3 top (sign-off)
+     - 0
+     - +6284, +6160 (sign-off)
+     - +14.0, +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 39,920 and 47,958 cells placed; drop 0.71% and 0.90%; 109.5 mW

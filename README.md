@@ -1,6 +1,6 @@
 # Polarization tracker
 
-This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.2. Release 1.3, a functional ECO on release 1.2's routed top that adds a rotation lock detector, is in development: its layout and a whole sign-off run of it exist, its release run does not yet (section "Release 1.3"). **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
+This repository holds the Stokes-space polarization tracker of a 16-subcarrier coherent DSP, in ASAP7 at 1.125 GHz. One hardened partition, `tracker_part`, adapts the butterfly equalizer taps of four subcarriers and reports their second-order Stokes statistics. It is placed four times under the top level, `tracker_top`, which averages the statistics of all 16 subcarriers, tracks the common polarization rotation as a Jones matrix, broadcasts it back to the partitions, keeps two history buffers, reports whether the rotation loop is locked and has an AHB-Lite register interface. Both levels are routed to GDS, and the current layout is release 1.3: both levels laid out again, inside the frozen outlines, from the frozen RTL with two patches in `eco/`, which add the rotation lock detector and mend three faults of release 1.2 (section "Release 1.3"). **The design is not signed off**: both whole sign-off runs end OPEN. The partition passes every check but its all-module mutant bar, whose six survivors no input can reach and which the sign-off command's proof cannot decide, and the top passes every check but its levels check, which needs the partition's PASS. Both are `tool:` rows in `signoff/pending`, with the project's own proof standing in, and every own check passes. The open items are listed below.
 
 ![Top level, routed: four partitions in a column, the spine to their east with the two history memories named](doc/images/tracker_top_routed.png)
 
@@ -8,46 +8,46 @@ The routed partition is in `doc/images/tracker_part_routed.png`, and the drop ma
 
 ## Targets
 
-Figures come from release 1.2: `make signoff` on a clean clone of commit b9e19ed, which built both levels, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.2.rst`). The peak is the workload's sustained window (390.1 to 3,490.1 ns of the workload run), over which sign-off takes its power.
+Figures come from release 1.3: `make signoff` on a clean clone of commit b3ee512, which built both levels from the patched sources, ran the sign-off command on each ("partition run", "top run") and then the project's own checks (`runs/release_1.3.rst`). The peak is the workload's sustained window (399.9 to 3,499.9 ns of the workload run), over which sign-off takes its power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +17.6 ps; top +42.2 ps; flat +17.6 ps | partition run, top run, flat timing |
-| Hold, SS and FF, func and shift | slack >= 0 | partition +13.3 ps (FF); top +5.4 ps (FF); flat +5.4 ps (FF) | partition run, top run, flat timing |
-| Shift mode setup at 10 ns | slack >= 0 | partition +6.31 ns; top +6.15 ns; flat +6.15 ns | partition run, top run, flat timing |
-| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.71% (VDD) and 0.61% (VSS); top 0.84% and 0.89% | partition run, top run |
-| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 1.94% on VDD, 1.87% on VSS | own check on both runs |
-| Power at the peak | none | partition 25.8 mW (10.24 mW of it the memories, sign-off's `macro_power_mw`); top 108.2 mW with its partitions | partition run, top run |
-| Idle standard-cell power | 15% of sustained | 5.1% in all (3.26 of 63.79 mW): each partition 3.2%, the top's own cells 77.5% (1.28 of 1.65 mW) | own check on the release build |
-| SLVT share of cells | 32% | partition 8.6%, top 18.0%, 10.7% in all | own check on the final netlists |
-| Partition starting utilization | 54% | 54.0% (60.5% routed) | flow, partition run |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | partition +10.4 ps; top +32.3 ps; flat +10.4 ps | partition run, top run, flat timing |
+| Hold, SS and FF, func and shift | slack >= 0 | partition +14.0 ps (FF); top +5.3 ps (FF); flat +3.6 ps (shift, FF; +5.3 ps in func) | partition run, top run, flat timing |
+| Shift mode setup at 10 ns | slack >= 0 | partition +6.28 ns; top +6.16 ns | partition run, top run |
+| Static IR drop at the peak, per level | partition 0.8%, top 1.6% per rail | partition 0.65% (VDD) and 0.71% (VSS); top 0.85% and 0.90% | partition run, top run |
+| Static IR drop at 1.25 x the peak, both levels added | 3% per rail | 1.88% on VDD, 2.01% on VSS | own check on both runs |
+| Power at the peak | none | partition 26.1 mW (10.25 mW of it the memories, sign-off's `macro_power_mw`); top 109.5 mW with its partitions | partition run, top run |
+| Idle standard-cell power | 15% of sustained | 5.4% in all (3.50 of 65.10 mW): each partition 3.1%, the top's own cells 81.9% (1.52 of 1.86 mW) | own check on the release build |
+| SLVT share of cells | 32% | partition 6.7%, top 28.8%, 11.8% in all | own check on the final netlists |
+| Partition starting utilization | 54% | 54.2% in the frozen outline (60.9% routed) | flow, partition run |
 | Channels between partitions | 12 um | 10.80, 9.72, 10.80 um | channel check |
 | Observation interval | 6.0 cycles | 6.000 | bench workload run |
 | Rotation loop | 14 cycles | 14, asserted in every run | RTL assertion |
-| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,710 synthesized (limit 75,000), top 38,300 (limit 48,000), 177,140 in all; 205,503 placed | partition run, top run |
-| Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.4% | partition run, top run |
-| Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 17 | partition run, top run |
+| Cells (plan: about 116,000) | 1.5 x planned size per level | partition 34,940 synthesized (limit 75,000), top 39,232 (limit 48,000), 178,992 in all; 207,638 placed | partition run, top run |
+| Coverage | 90% lines and branches | partition 100% / 99.3%, top 99.8% / 98.8% | partition run, top run |
+| Mutants | 26 of 30 and 14 of 20 | partition 24 (open, `tool:` row) and 18; top 28 and 16 | partition run, top run |
 | DRC, LVS, routing | no marker | clean at both levels | partition run, top run |
-| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest 0.00 ps (`scan_en`, SS) and -0.06 ps (`ahb_hrdata[5]`, FF) | own check on the release build |
-| Partition views against flat timing | view at most 4 ps (hold) and 5 ps (setup) above flat at each input pin group | within 1.3 ps at every group for hold (scan inputs; 0.1 ps elsewhere) and 0.1 ps for setup | own check on the release build |
+| Top Liberty view against flat timing | no port arc faster (0.5 ps tolerance) | none faster at SS or FF; tightest -0.15 ps (`scan_out[34]`, SS) and 0.00 ps (`scan_en`, FF) | own check on the release build |
+| Partition views against flat timing | view at most 4 ps (hold) and 5 ps (setup) above flat at each input pin group | within the margins at every input pin group; setup within 0.11 ps | own check on the release build |
 
-The partition's seven memories draw 10.24 mW in the partition run, not the 9 mW of the specification's estimates (1 mW for each of the six register files and 3 mW for the tap memory). Sign-off adds each estimate to what the memory's view still gives once its power tables are removed. That is 128.9 uW of leakage for each memory (0.90 mW in all), and the switching power of the nets that the memory drives, which the timer books to their driver. The remaining 0.33 mW is taken to be that switching, because the top's two history memories, which the workload only writes in its window, come to their estimates and leakage within 0.001 mW (3.26 mW). These parts were worked out from the power figures of both runs and the idle check's standard-cell comparison in the release record, and from the memories' views, not read from sign-off's report of each instance.
+The partition's seven memories draw 10.25 mW in the partition run, not the 9 mW of the specification's estimates (1 mW for each of the six register files and 3 mW for the tap memory). Sign-off adds each estimate to what the memory's view still gives once its power tables are removed: 128.9 uW of leakage for each memory (0.90 mW in all), and the switching power of the nets that the memory drives, which the timer books to their driver. These parts were worked out in release 1.2 from both runs' power figures and the memories' views, not read from sign-off's report of each instance.
 
 ## What is closed and what is open
 
-Closed at the partition: timing in both modes at every corner, the drop at the peak (0.71% on VDD and 0.61% on VSS, against 0.8%), clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided: in the whole run every one of the six proofs again ended at its limit of 8 time frames. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports. The row in `signoff/pending` starts with `tool:`.
+Closed at the partition: timing in both modes at every corner, the drop at the peak, clocks, electrical rules, DRC, LVS, routing, equivalence with the synthesized netlist and the RTL, crossings, coverage, power, the gate-level runs, the committed views (rebuilt) and the control mutant draw. Open at the partition: the all-module mutant bar, 24 of 30 against 26. The six survivors are those of release 1.2, in the same lines of the tap updater and error unit. They change no output at `LANES` = 6 under any input, and the sign-off command's proof leaves them undecided. The project's own unbounded proof (`make check-mutant-proof`) shows each one equivalent at the partition's ports on release 1.3's RTL, and its four controls give counterexamples. The row in `signoff/pending` starts with `tool:`.
 
-Closed at the top: timing, clocks, the drop at the peak (0.84% on VDD and 0.89% on VSS, against 1.6%), electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
+Closed at the top: timing, clocks, the drop at the peak, electrical rules, DRC, LVS, routing, equivalence, crossings, coverage, power, the gate-level runs, the committed views and both mutant draws. Open at the top: the levels check, which needs the partition's run to say PASS, so it waits on the partition's `tool:` row.
 
-The release runs (`signoff run --release`, where nothing may be open and the partition testbench does not count) end FAIL on the same items: the partition on its all-module bar (24 of 30; 29 checks passed, and the record check found every figure within 2% of `runs/signoff.csv`, 19 of 19), and the top on its levels check alone (30 checks passed, record 20 of 20).
+Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak (2.01% on VSS), the SLVT share (11.8% in all), scan shift through all 8 partition chains and 40 top chains, the four-state reset check on the patched RTL, flat timing across the hierarchy in both modes at SS and FF on both levels' parasitics stitched into one SPEF (worst +3.6 ps, hold in shift mode at FF), the partition views against flat timing at every input pin group, the idle power (5.4%), and the top's Liberty view against flat timing. `make check-own` ended with every own check passed, and the mutant proof (`make check-mutant-proof`, run in the development build of the same layout files) proved all six partition survivors and failed its four controls.
 
-Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak, the SLVT share, scan shift through all 8 partition chains and 40 top chains, the four-state reset check, flat timing across the hierarchy in both modes at SS and FF on both levels' parasitics stitched into one SPEF (worst +5.4 ps, hold at FF), the partition views against flat timing at every input pin group, the idle power, and the top's Liberty view against flat timing. Both levels' views and every routed stage of the flow are timed on parasitics extracted as sign-off extracts them, and the top view's setup checks carry a guard band of 3 ps for the table error of the partition's view inside it (`runs/liberty_views.rst`).
+Not run for release 1.3: `signoff run --release` on either level, and `make handoff` and `make test-own-checks` on the release build. Release 1.2's release runs ended FAIL on the same two items.
 
-Weaknesses that stay listed: the top's flow reads its worst setup path 7.9 ps below sign-off's, because the layout tool's delay calculation adds a delay for a gate's inputs that switch together (7.3 ps at one OA332 of that path) and sign-off's timer does not; no setting of the tool was found that leaves it out (section "Release 1.2"). The partition's input ports still take hold buffers (1,088 of its 1,876, up from 983 of 1,565 in release 1.1, since its ECO now sees the port budgets as sign-off does), because the port skew limit bounds how early their capture registers can be clocked. The partition's tree still reaches its ungated configuration registers through a chain of single-fanout buffers, and its results move with small changes of its inputs. The partition's views give each pin's wire to the top's driver as a lumped load, so at the scan inputs the top reads hold up to 1.3 ps (5.3 ps at one pin) better through the view than flat; the top asks 4 ps more hold at the partitions' pins for it. The top's own cells idle at most of their sustained power, most of it in the clock network, which keeps toggling to reach the partitions' clock pins, whose root gates are inside the partitions. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
+Weaknesses that stay listed: the partition's setup slack is +10.4 ps, below release 1.2's +17.6 ps, since its layout moved with the new netlist (the pin placer moved 860 of its 874 pins within their regions). The partition's input ports still take hold buffers, because the port skew limit bounds how early their capture registers can be clocked. The partition's views give each pin's wire to the top's driver as a lumped load, so the top asks 4 ps more hold at the partitions' pins. The top's own cells idle at most of their sustained power, most of it in the clock network. The history's three slots take 1,536 registers, and the transfer hold they need lengthens a configuration transfer by up to 16 clk_core cycles while capture is on. The crossing fixes rest on a reset-phase simulation with emulated late synchronizers outside the repository and on the bench's zero-delay reset-phase run; no timing simulation of the crossings was run. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
 
-At synthesis the design is 53% above the plan's first cell estimate (4 x 34,710 + 38,300 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
+At synthesis the design is 54% above the plan's first cell estimate (4 x 34,940 + 39,232 cells against about 116,000), at the planned `LANES` = 6, because `LANES` = 4 cannot meet the 6-cycle observation interval. The specification's section "Planned size" gives the corrected plan and where the cells go. This is listed, not padded or cut.
 
-The RTL was frozen at commit 1f913f1. The top's clock gates of the idle power work changed the top's RTL after the freeze, inside the frozen outlines. Every open item stands in `signoff/pending` with its figure.
+The RTL was frozen at commit 1f913f1, and `rtl/`, `tb/` and `constraints/` stay at release 1.2's content (`signoff lock` passes). Release 1.3's RTL, testbench, model and design descriptions are `eco/rotation_lock.patch` and `eco/release13_fixes.patch`, which make applies in order to a copy in `build/source`; the flow, the benches, sign-off and the own checks all read that copy. Every open item stands in `signoff/pending` with its figure.
 
 ### Frozen outlines
 
@@ -64,58 +64,47 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench and mutant checks at both levels and at the ECO level (with the model's tests and the patch applied to a copy first), the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit df647d6, with an empty HOME, passed in 13.0 minutes (782 s) here (783 s on 72859f5), and in 13.9 minutes (836 s) on commit 9f49fb0 beside a sign-off run of the ECO level's function checks, where the ECO level's mutant check took 800 s and passed with survivors 14, 19 and 32 alone. 
+It builds the revision's patched sources, runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit 0f30436, with an empty HOME, passed in 18.0 minutes (1,078 s) here, beside the release build's partition sign-off run; the top's mutant check took 1,055 s of it and the coverage checks about 500 s at each level, side by side with the bench.
 
 | Target | Result |
 |---|---|
-| `make model` | Reference model tests |
-| `make bench` | Every testbench run under Verilator: the 12 runs of the top testbench, which both levels share, and the 2 of the partition testbench |
+| `make model` | Reference model tests, on the patched model |
+| `make source` | The revision's sources in `build/source`: the frozen `rtl/`, `tb/`, model, constraints and design descriptions with the patches in `eco/` applied in order |
+| `make bench` | Every testbench run under Verilator on the patched sources: the 12 runs of the top testbench, which both levels share, and the 2 of the partition testbench |
 | `make part-gds` | The partition from synthesis to GDS, views and picture, in `build/tracker_part/` |
 | `make synthesis-top top` | The top from synthesis to GDS and views, in `build/tracker_top/` |
-| `make signoff` | Both frozen levels from a clean checkout, the sign-off command on each and the project's own checks, then the ECO level: the ECO, its sign-off and its own checks |
-| `make handoff` | The hand-off package in `build/handoff/`: the partition and the ECO'd top, with GDS, views, scan chains, bumps and power |
+| `make signoff` | Both levels from a clean checkout, the sign-off command on each and the project's own checks |
+| `make handoff` | The hand-off package in `build/handoff/`: both levels with GDS, views, scan chains, bumps and power |
 | `make check-own` | The project's own checks (`checks/README.rst`) |
 | `make test-own-checks` | Each own check on its bad inputs, which must fail it |
-| `make eco` | The rotation lock ECO: the patch applied to a copy, synthesis, the ECO stage on the routed release 1.2 top, fill and GDS, in `build/tracker_top_eco1/` |
-| `make eco-bench`, `make eco-model` | The patched testbench's lock cases, each alone, and the patched model's tests |
-| `make signoff-eco`, `make check-own-eco`, `make eco-paths` | The ECO level's sign-off, the own checks on its outputs, and the worst paths of the rotation loop and the detector against release 1.2's |
-| `make pictures`, `make eco-pictures` | The layout pictures in `doc/images/`, of the frozen levels and of the ECO'd top |
+| `make check-mutant-proof` | The project's own proof of the partition mutants that no input reaches |
+| `make pictures` | The layout pictures in `doc/images/` |
 | `make ir-pictures` | The drop maps of both levels in `doc/images/`, after `check-ir` |
 
 `build/` should be a symbolic link to a cache folder. Each stage saves its database and is redone only when the content of its inputs changes. Every tool runs at 8 threads, so a run repeats exactly.
 
-## Release 1.3: the rotation lock ECO (in development)
+## Release 1.3
 
-Release 1.3 adds a rotation lock detector, LOCK_CTRL and LOCK_STATUS, the ID revision 0x02, and the rule that a tracked round closing during an update starts none (a fault of release 1.2, design review E4), as one functional ECO on the routed release 1.2 top. The frozen RTL, testbench, model, constraints and flow scripts stay as they are, so `make` still rebuilds release 1.2's databases. The RTL, testbench, model and design description change by one patch, `eco/rotation_lock.patch`, which make applies to a copy under `build/tracker_top_eco1/source`. The ECO stage (`flow/eco_lock_*.tcl`, `make eco`) synthesizes the patched RTL, takes the new registers and the decodes that join old logic from that netlist (`flow/eco_changes.py`), adds them to the routed top without moving, resizing or removing any placed cell, hangs each new register on a leaf clock net of its clock and gate and in a scan chain of its domain, routes the changed nets, and repairs timing one corner a session. The ECO level has its own sign-off configuration, `signoff/tracker_top_eco1.toml`, with the top's locked limits and a `[frozen]` table. The partition does not change, and no port of either level changes.
+Release 1.3 lays out both levels again from the frozen sources with two patches, applied in order to a copy in `build/source`. `eco/rotation_lock.patch` adds the rotation lock detector, LOCK_CTRL and LOCK_STATUS, the ID revision 0x02 and the rule that a tracked round closing during an update starts none (design review, E1 to E5). `eco/release13_fixes.patch` mends three faults of release 1.2, each with a testbench case (`runs/defects_1.3.rst`): a tap update now applies one TAP_STEP value to both of its steps; every round that closes with capture on writes its error-power entries, in close order, from three slots, and a configuration transfer waits while two rounds are still to be written (design review, E6); and each domain reads the other's reset state only through a two-flop synchronizer, with the clk_core reset stretched to 16 cycles. The flow is release 1.2's, with the partition's core fixed at the frozen outline (it had been sized from the synthesized area) and the scan output buffers kept through setup repair. No port changes, and the outlines and each pin's side and region are release 1.2's. `make signoff` ran on a clean clone of commit b3ee512 from 23:30 to 01:59 UTC (149 minutes), with exit 0; `runs/release_1.3.rst` records it.
 
-Release 1.3 is not built yet from a clean checkout of a release commit. The figures below come from a development build of commit 34a0568's layout files (the ECO's layout is that of the flow at that commit; its testbench then lacked the boundary case added in that commit) and one whole sign-off run of the ECO level on it, with the own checks on its outputs (`runs/eco1_development.rst`). Release 1.2's figures are its release run's.
-
-| Figure | Release 1.2, release run | Release 1.3, development run of the ECO level |
+| Figure | Release 1.2, release run | Release 1.3 |
 |---|---|---|
-| Setup, SS, func | +42.2 ps | +26.3 ps (target +15), loop path `b1_re[13]` to `square_br[28]` |
-| Hold, FF, func and shift | +5.4 ps | +5.4 ps (target +5) |
-| Shift mode setup | +6.15 ns | +6.13 ns |
-| Loop from the totals to delta (SS) | +96.8 ps | +35.4 ps |
-| Worst path into the detector (SS) | | +45.3 ps, `u_lock.judge_shift[2]` to `u_lock.fits13` |
-| Cells added, removed, resized, moved | | 1,324, 0, 0, 0 (goal: at most 1,354 added, none removed or moved) |
-| Nets rerouted | | 2,249 (goal: at most 3,110) |
-| Frozen items kept | | ports, pins, pin order, outline, placement, clock tree: no change but the 126 new registers' clock pins |
-| Placed cells | 46,951 | 48,275 |
-| Power at the peak, top with partitions | 108.16 mW | 108.28 mW (+0.1%) |
-| Top drop at the peak, VDD / VSS | 0.84% / 0.89% | 0.84% / 0.89% |
-| Drop of both levels at 1.25 x the peak | 1.94% | 1.94% |
-| Clock slew, TT | 35.7 ps | 55.7 ps at `u_lock.loss_toggle` (limit 60) |
-| Coverage, lines / branches | 99.8% / 98.4% | 99.8% / 98.4% |
-| Mutants, all / control | 28 of 30 / 17 of 20 | 27 of 30 / 17 of 20 (bar 26 / 14), with the boundary case |
-| Top SLVT share | 18.0% | 18.6% |
+| Partition setup, SS / hold, FF | +17.6 / +13.3 ps | +10.4 / +14.0 ps |
+| Top setup, SS / hold, FF | +42.2 / +5.4 ps | +32.3 / +5.3 ps |
+| Shift mode setup, partition / top | +6.31 / +6.15 ns | +6.28 / +6.16 ns |
+| Cells synthesized, partition / top | 34,710 / 38,300 | 34,940 / 39,232 |
+| Registers, partition / top | 5,881 / 6,020 | 5,889 / 7,185 |
+| Peak power, partition / top with partitions | 25.8 / 108.2 mW | 26.1 / 109.5 mW |
+| Partition drop at the peak, VDD / VSS | 0.71% / 0.61% | 0.65% / 0.71% |
+| Top drop at the peak, VDD / VSS | 0.84% / 0.89% | 0.85% / 0.90% |
+| Coverage, top, lines / branches | 99.8% / 98.4% | 99.8% / 98.8% |
+| Mutants, top, all / control | 28 of 30 / 17 of 20 | 28 of 30 / 16 of 20 |
 
-![ECO'd top, the spine from y = 150 to 560 um: the 1,324 added cells in yellow, by the AHB registers below and the tracker's totals above](doc/images/tracker_top_eco1_added.png)
+- Closed: every locked limit holds at both levels but the two open items of the earlier releases. The three faults' cases fail on the unmended RTL (`tap_step_split` at `LANES` 6 and 9, `overlap_capture` and `capture_burst` on the history's assertion) and pass on release 1.3's, in sign-off's bench runs; the reset-phase case passes on both, since a zero-delay simulation cannot show the crossing fault.
+- Open, each in `signoff/pending` with its figure: the partition's all-module mutant bar (`tool:` row) and the top's levels check, as in releases 1.0 to 1.2.
+- Not signed off: no whole run says SIGNOFF PASS.
 
-The whole run of the ECO level (development build, `runs/eco1_development.rst`) passed 28 checks. A second run of its function, equivalence, frozen and rebuilt checks on the final patch passed each of them (bench, coverage, gate-level runs, mutants, equiv against the reference netlist). It failed the lock check, because the development worktree held the patched files in place of the frozen ones (on a checkout of the repository the frozen files are in place and the patch stands in `eco/`), the equivalence check, whose reference netlist was then the derated synthesis and which left 719 registers undecided (against the frozen script's netlist of the same RTL, now the reference, it passed in 57 s), and the record check, since `runs/signoff.csv` holds no row of the ECO level until a release run records it. Levels is open on the partition's `tool:` row, as at the top. The own checks passed on the run's outputs: scan shift through all 40 chains, the four-state reset on the patched RTL, flat timing (worst +5.4 ps, hold at FF), the partition views against flat timing, the top's Liberty view, the SLVT share (10.9% in all), the channels (9.72 to 10.80 um), the drop of both levels (1.94% at 1.25 x the peak) and the idle power (5.3% of the sustained, 5.1% in release 1.2), the last two on a run of the power and drop checks with the partitions' sign-off outputs in place.
-
-- Closed in development: the ECO adds 1,324 cells and moves, resizes or removes none of release 1.2's, and every kept item of the frozen table holds. `rtl` proves the ECO'd netlist against the patched RTL, and `equiv` against its reference netlist. Setup and hold meet the ECO level's targets, and the power and drop stay within 0.1% of release 1.2's.
-- Open: the release itself (`make signoff` from a clean checkout of a release commit, `signoff run --release` on the three configurations, `make handoff`, `--record`). `tracker_top_eco1:levels` follows the partition's `tool:` row. The history's capture of rounds that close one cycle apart, a fault of release 1.2 that the ECO's testbench found (design review E6), stays open and is listed in `signoff/pending`.
-- Weaknesses: the rotation loop's worst setup slack fell by 15.9 ps (+42.2 to +26.3 ps), on a path whose cells and connections did not change, because the router moved the wires of `b1_re[13]`'s buffer chain around the added cells; the loop's path from the totals lost 61 ps to the detector's load on the totals. The clock-to-output of `ahb_hrdata[0]` to `[19]` grew by up to 301 ps at SS, within the port budget (integration notes, "Release 1.3: the rotation lock ECO"). The clock slew at the new detector registers is 55.7 ps against the 60 ps limit.
+The rotation lock was first built as a functional ECO on release 1.2's routed top (`runs/eco1_development.rst`). This new run replaces it, and the ECO's stage (`flow/eco_lock_*.tcl`, `flow/eco_changes.py`, `flow/tracker_top_eco1.mk`, `tools/eco.mk`), its sign-off configuration `signoff/tracker_top_eco1.toml` and its views in `views/tracker_top_eco1/` stay in the tree outside the build and CI. They run at commit 236d24a.
 
 ## Release 1.2
 
