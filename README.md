@@ -41,7 +41,7 @@ Closed at the top: timing, clocks, the drop at the peak, electrical rules, DRC, 
 
 Closed in the project's own checks, all of which passed in the release build: the drop of both levels added at 1.25 times the peak (2.01% on VSS), the SLVT share (11.8% in all), scan shift through all 8 partition chains and 40 top chains, the four-state reset check on the patched RTL, flat timing across the hierarchy in both modes at SS and FF on both levels' parasitics stitched into one SPEF (worst +3.6 ps, hold in shift mode at FF), the partition views against flat timing at every input pin group, the idle power (5.4%), and the top's Liberty view against flat timing. `make check-own` ended with every own check passed, and the mutant proof (`make check-mutant-proof`, run in the development build of the same layout files) proved all six partition survivors and failed its four controls.
 
-Not run for release 1.3: `signoff run --release` on either level, and `make handoff` and `make test-own-checks` on the release build. Release 1.2's release runs ended FAIL on the same two items.
+The partition's release run (`signoff run --release`, where nothing may be open) ended FAIL on its all-module bar alone, with 29 checks passed. Not run for release 1.3: the top's release run, and `make handoff` and `make test-own-checks` on the release build.
 
 Weaknesses that stay listed: the partition's setup slack is +10.4 ps, below release 1.2's +17.6 ps, since its layout moved with the new netlist (the pin placer moved 860 of its 874 pins within their regions). The partition's input ports still take hold buffers, because the port skew limit bounds how early their capture registers can be clocked. The partition's views give each pin's wire to the top's driver as a lumped load, so the top asks 4 ps more hold at the partitions' pins. The top's own cells idle at most of their sustained power, most of it in the clock network. The history's three slots take 1,536 registers, and the transfer hold they need lengthens a configuration transfer by up to 16 clk_core cycles while capture is on. The crossing fixes rest on a reset-phase simulation with emulated late synchronizers outside the repository and on the bench's zero-delay reset-phase run; no timing simulation of the crossings was run. The top's RTL repeats its clock-gate enable register in three units, and the scan and SLVT checks' bad-input netlists in `tests/cases/` repeat each other's header lines.
 
