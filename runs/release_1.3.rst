@@ -148,3 +148,31 @@ Own checks on the release build:
 
 Not run: `signoff run --release` of the top, `make handoff` and `make test-own-checks` on this build.
 
+
+Verdict lines of the release build's runs, as printed:
+
+.. code-block:: text
+
+    PASS  lvs          7 of 7 items passed, 116 s
+    PASS  crossings    2 of 2 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 436 s
+    PASS  equiv        6 of 6 items passed, 1040 s
+    PASS  power        3 of 3 items passed, 1673 s
+    PASS  coverage     5 of 5 items passed, 1674 s
+    PASS  ir           2 of 2 items passed, 1740 s
+    PASS  drc          3 of 3 items passed, 1781 s
+    OPEN  mutants      1 of 2 items passed, 1976 s
+    SIGNOFF OPEN tracker_part (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+    PASS  crossings    10 of 10 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 393 s
+    PASS  slack        48 of 48 items passed, 668 s
+    PASS  lvs          7 of 7 items passed, 725 s
+    PASS  power        4 of 4 items passed, 1639 s
+    PASS  coverage     5 of 5 items passed, 1673 s
+    PASS  ir           2 of 2 items passed, 2036 s
+    PASS  mutants      2 of 2 items passed, 3558 s
+    PASS  drc          3 of 3 items passed, 3713 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN tracker_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, faults, record
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)  [partition, mutants]
+    SIGNOFF FAIL tracker_part (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults  [partition, --release]
