@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the revision's patched sources, runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit 0f30436, with an empty HOME, passed in 18.0 minutes (1,078 s) here, beside the release build's partition sign-off run; the top's mutant check took 1,055 s of it and the coverage checks about 500 s at each level, side by side with the bench.
+It builds the revision's patched sources, runs the reference model's tests, the partition's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal memories, unconnected supplies, SLVT share), the floorplan and scan-target check and its bad-input test, the equivalence proof of the placed netlist against the RTL, the partition to GDS and the top through detailed placement with the channel check, the early sign-off checks of both levels, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the lane-count test at `LANES` 4 and 9, and the four-state reset check. Three groups run side by side: the flow steps, the sign-off checks and the simulations. `.ci/run` from a clean clone of commit d44948f, with an empty HOME, passed in 16.1 minutes (965 s) here on an otherwise idle machine, and in 18.0 minutes (1,078 s) on commit 0f30436 beside the release build's partition sign-off run, where the top's mutant check took 1,055 s and the coverage checks about 500 s at each level, side by side with the bench.
 
 | Target | Result |
 |---|---|
